@@ -78,11 +78,18 @@ Column  South macro                   North macro                   Pins    Stri
 2       ``g_buffer[1]`` buffer 0B     ``g_buffer[5]`` buffer 2B     west    S1
 3       ``g_buffer[2]`` buffer 1A     ``g_buffer[6]`` buffer 3A     east    S2
 4       ``g_buffer[3]`` buffer 1B     ``g_buffer[7]`` buffer 3B     west    S2
-5       ``g_bank[0]`` window bank 0A  ``g_store[2]`` store 2        east    S3
-6       ``g_bank[1]`` window bank 0B  ``g_store[3]`` store 3        west    S3
-7       ``g_store[0]`` store 0        ``g_bank[2]`` window bank 1A  east    S4
-8       ``g_store[1]`` store 1        ``g_bank[3]`` window bank 1B  west    S4
+5       ``g_bank[0]`` window bank 0A  ``g_store[0]`` store 0        east    S3
+6       ``g_bank[1]`` window bank 0B  ``g_store[1]`` store 1        west    S3
+7       ``g_store[2]`` store 2        ``g_bank[2]`` window bank 1A  east    S4
+8       ``g_store[3]`` store 3        ``g_bank[3]`` window bank 1B  west    S4
 ======  ============================  ============================  ======  =====
+
+Each decoder faces its own window banks and extrinsic stores, so that only
+its soft-symbol buffers lie one or two column pairs away. The first
+floorplan put each decoder's stores in the columns facing the other
+decoder, one column pair away. In the first global routes (runs route-1
+and route-2) the store traffic of both decoders then crossed columns 6 and
+7 on Metal5, where most of the overflow lay, so the stores were exchanged.
 
 Halos are 15 um on pin edges and 5 um elsewhere. The rows are cut 5 um
 around every macro, and a placement blockage widens the cut to 15 um on the
@@ -104,15 +111,23 @@ table.
 Strip  Units                                           Cell area       Width
 =====  ==============================================  ==============  ========
 S0     input writer, configuration, BIST, resets       42,344 um2      65.0 um
-S1     captures and row queues of buffers 0 and 2      129,430 um2     200.0 um
-S2     captures and row queues of buffers 1 and 3,     134,309 um2     206.4 um
+S1     captures and row queues of buffers 0, 1, 4      167,202 um2     242.1 um
+       and 5, packer lanes 0 and 2
+S2     captures and row queues of buffers 2, 3, 6      185,515 um2     265.3 um
+       and 7, packer lanes 1 and 3, packer control,
        TAP
-S3     decoder 0, captures of banks 0A, 0B, stores     497,351 um2     683.0 um
-       2, 3
-S4     decoder 1, captures of stores 0, 1, banks 1A,   497,762 um2     683.6 um
+S3     decoder 0, captures of banks 0A, 0B, stores     497,343 um2     660.9 um
+       0, 1
+S4     decoder 1, captures of stores 2, 3, banks 1A,   497,770 um2     661.4 um
        1B
-S5     output packer                                   88,978 um2      121.8 um
+S5     output ports                                    0               65.0 um
 =====  ==============================================  ==============  ========
+
+The output packer is sized into the strips of the buffers it reads. A lane
+reads two buffers of 48 bits and sends one byte lane east, so placed
+beside its buffers it carries 10 bits across the block in place of 96.
+With a strip of its own at the east edge (through run route-2) its reads
+crossed every column pair.
 
 Every macro's read capture registers, the loads of its ``A_DOUT`` pins,
 are placed at the floorplan in the rows facing their own pins, in a 45 um

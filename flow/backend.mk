@@ -12,9 +12,9 @@ CLOCK_TREE_ROOT_CELL   = sg13g2_buf_16
 CLOCK_TREE_CELLS       = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 CLOCK_CLUSTER_SIZE     = 8
 CLOCK_CLUSTER_DIAMETER = 60
-CLOCK_BUFFER_DISTANCE  = 100
+CLOCK_BUFFER_DISTANCE  = 200
 MACRO_CLOCK_LEAD       = 0.75
-MACRO_CLOCK_REACH      = 300
+MACRO_CLOCK_REACH      = 600
 HOLD_MARGIN            = 0.05
 
 # ----------------------------------------------------------------------------
@@ -22,6 +22,7 @@ HOLD_MARGIN            = 0.05
 # ----------------------------------------------------------------------------
 
 FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+RCX_RULES              = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 ANTENNA_CELL           = sg13g2_antennanp
 KLAYOUT                = klayout
 KLAYOUT_TECH           = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
@@ -37,6 +38,7 @@ CTS_SETTINGS   = $(KIT_SETTINGS) CELL_FAST_LIB MACRO_FAST_LIBS DONT_USE_CELLS \
                  MACRO_CLOCK_LEAD MACRO_CLOCK_REACH HOLD_MARGIN
 ROUTE_SETTINGS = $(KIT_SETTINGS) CELL_FAST_LIB MACRO_FAST_LIBS DONT_USE_CELLS HOLD_MARGIN \
                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS ANTENNA_CELL
+ECO_SETTINGS   = $(ROUTE_SETTINGS) RCX_RULES
 GDS_SETTINGS   = KLAYOUT_TECH TECH_LEF CELL_LEF MACRO_LEFS CELL_GDS MACRO_GDS
 
 $(BUILD)/stamps/7_cts: $(BUILD)/6_dplace.odb FORCE
@@ -45,7 +47,9 @@ $(BUILD)/stamps/8_groute: $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/9_route: $(BUILD)/8_groute.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
-$(BUILD)/stamps/10_final: $(BUILD)/9_route.odb FORCE
+$(BUILD)/stamps/9_eco: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+$(BUILD)/stamps/10_final: $(BUILD)/9_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
@@ -57,6 +61,7 @@ $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/9_route.odb
+eco:    $(BUILD)/9_eco.odb
 final:  $(BUILD)/10_final.odb
 gds:    $(BUILD)/10_final.gds
 
@@ -69,6 +74,9 @@ $(BUILD)/8_groute.odb: $(BUILD)/stamps/8_groute
 
 $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/9_route.log
+
+$(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log

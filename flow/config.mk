@@ -52,10 +52,10 @@ MACRO_COLUMNS = g_buffer[0],g_buffer[4],east,S1 \
                 g_buffer[1],g_buffer[5],west,S1 \
                 g_buffer[2],g_buffer[6],east,S2 \
                 g_buffer[3],g_buffer[7],west,S2 \
-                g_bank[0],g_store[2],east,S3   \
-                g_bank[1],g_store[3],west,S3   \
-                g_store[0],g_bank[2],east,S4   \
-                g_store[1],g_bank[3],west,S4
+                g_bank[0],g_store[0],east,S3   \
+                g_bank[1],g_store[1],west,S3   \
+                g_store[2],g_bank[2],east,S4   \
+                g_store[3],g_bank[3],west,S4
 MACRO_END_CLEARANCE = 40
 HALO_PIN_EDGE       = 15
 HALO_OTHER_EDGE     = 5

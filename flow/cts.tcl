@@ -126,19 +126,21 @@ while {[llength $pending]} {
   }
 }
 
-foreach {macro_pin} $macro_clock_pins {
+# A net further away costs its wire's delay, about 0.5 ps per um on Metal5,
+# so the reach grows with the column height.
+foreach macro_pin $macro_clock_pins {
   set inst [$macro_pin getInst]
-  set box [$inst getBBox]
-  set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_box [$macro_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_cost 1e9
   foreach candidate $tree_nets {
     lassign $candidate net location arrival
     lassign $location x y
-    set distance [dbu [expr {abs($x - $macro_x) + abs($y - $macro_y)}]]
+    set distance [dbu [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     if {$distance > $::env(MACRO_CLOCK_REACH)} continue
-    set cost [expr {abs($arrival - $target)}]
+    set cost [expr {abs($arrival + 0.0005 * $distance - $target)}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -148,7 +150,6 @@ foreach {macro_pin} $macro_clock_pins {
     error "no clock net within $::env(MACRO_CLOCK_REACH) um of [plain_name $inst]"
   }
   $macro_pin connect $best
-  puts "[plain_name $inst]/[[$macro_pin getMTerm] getName] on [$best getName], [format %.3f [expr {$target + $best_cost}]] ns against [format %.3f $target]"
 }
 puts [format "Register mean clock arrival %.3f ns, macro target %.3f ns" $register_mean $target]
 
@@ -162,6 +163,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach macro_pin $macro_clock_pins {
+  set driver [[$macro_pin getNet] getFirstOutput]
+  set driver_pin "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"
+  set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $driver_pin]] arrival_max_rise]
+  puts [format "Macro clock %s/%s from %s at %.3f ns against %.3f" [plain_name [$macro_pin getInst]] \
+    [[$macro_pin getMTerm] getName] $driver_pin $arrival $target]
+}
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20

@@ -39,17 +39,20 @@ foreach column $::env(MACRO_COLUMNS) {
 }
 
 # Units whose cells each strip holds; cells of no listed unit go to S0. The
-# input writer's row queue for a buffer belongs to that buffer's strip.
+# input writer's row queue for a buffer belongs to that buffer's strip, and
+# the packer lane of a channel to the strip of its two buffers.
 set strips {S0 S1 S2 S3 S4 S5}
 set strip_units {
   S0 {u_iw_writer u_cfg_registers u_mbist_controller u_reset_sync u_bist_request_sync}
   S1 {g_buffer[0] g_buffer[1] g_buffer[4] g_buffer[5]
-      u_iw_writer.g_buffer[0] u_iw_writer.g_buffer[1] u_iw_writer.g_buffer[4] u_iw_writer.g_buffer[5]}
+      u_iw_writer.g_buffer[0] u_iw_writer.g_buffer[1] u_iw_writer.g_buffer[4] u_iw_writer.g_buffer[5]
+      u_op_packer.g_lane[0] u_op_packer.g_lane[2]}
   S2 {g_buffer[2] g_buffer[3] g_buffer[6] g_buffer[7] u_tap_controller
-      u_iw_writer.g_buffer[2] u_iw_writer.g_buffer[3] u_iw_writer.g_buffer[6] u_iw_writer.g_buffer[7]}
-  S3 {g_decoder[0] g_bank[0] g_bank[1] g_store[2] g_store[3]}
-  S4 {g_decoder[1] g_bank[2] g_bank[3] g_store[0] g_store[1]}
-  S5 {u_op_packer}
+      u_iw_writer.g_buffer[2] u_iw_writer.g_buffer[3] u_iw_writer.g_buffer[6] u_iw_writer.g_buffer[7]
+      u_op_packer u_op_packer.g_lane[1] u_op_packer.g_lane[3]}
+  S3 {g_decoder[0] g_bank[0] g_bank[1] g_store[0] g_store[1]}
+  S4 {g_decoder[1] g_bank[2] g_bank[3] g_store[2] g_store[3]}
+  S5 {}
 }
 
 # ----------------------------------------------------------------------------
@@ -60,7 +63,7 @@ set strip_units {
 # cell joins the unit of the first register or macro whose input cone holds
 # it, searched backwards from those anchors in name order.
 proc unit_of {name} {
-  if {[regexp {^(u_iw_writer\.g_buffer\[[0-9]+\]|g_[a-z_]+\[[0-9]+\]|u_[a-z0-9_]+)} $name unit]} {
+  if {[regexp {^(u_iw_writer\.g_buffer\[[0-9]+\]|u_op_packer\.g_lane\[[0-9]+\]|g_[a-z_]+\[[0-9]+\]|u_[a-z0-9_]+)} $name unit]} {
     return $unit
   }
   return ""
