@@ -1,0 +1,92 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+set fast_corner 1
+source flow/load.tcl
+read_db $build/9_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 typical
+proc extract {name} {
+  global build
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+extract 9_route
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only a database that misses timing is changed. Repaired cells move the
+# nets whose pins change, whose wires are then removed and routed again.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend pins [[$iterm getInst] getLocation]
+    }
+    dict set before [$net getName] [lsort $pins]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+
+  set changed 0
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lappend pins [[$iterm getInst] getLocation]
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "ECO: $changed nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_antennas -report_file $build/reports/eco_antenna.rpt
+
+  extract 9_eco
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+write_db $build/9_eco.odb
