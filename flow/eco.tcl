@@ -10,8 +10,13 @@ read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The same layer ranges and adjustments as the global-route stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal4-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -17,18 +17,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Metal1 carries the follow-pin rails and cell pins. Every signal and clock
 # net stays at or below Metal5, where the trunk's rule already doubles width
-# and spacing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# and spacing. TopMetal1 joins the range with no tracks, so that Metal5 is
+# not the top layer. The global router closes the top layer over a macro
+# along every edge of the macro's obstruction below, and these macros' Metal4
+# obstruction has an edge along their whole length (run place-10). Clock
+# nets keep to Metal4 and Metal5, whose resistance the tree was built for.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal4-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 # Metal2 holds most cell pin access, so it is kept emptier than the upper
-# layers. Over the macro columns only Metal5 runs east to west, and Metal3
-# carries the rest of the horizontal demand, so both keep most of their
-# tracks.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+# layers, which shortens detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt -verbose
@@ -60,12 +62,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/groute_hold.txt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+# Diodes only: a jumper over a Metal5 wire would land on TopMetal1.
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30 -diode_only
 check_antennas
 
 # ----------------------------------------------------------------------------

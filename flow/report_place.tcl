@@ -78,7 +78,10 @@ close $channel
 # Congestion estimate
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# As in the global-route stage, TopMetal1 joins with no tracks so that the
+# router does not close Metal5 over the macros
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
