@@ -12,8 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/antenna.rpt
 
 write_db $build/9_route.odb

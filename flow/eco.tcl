@@ -82,8 +82,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "ECO: $changed nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $build/reports/eco_antenna.rpt

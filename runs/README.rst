@@ -23,6 +23,9 @@ place-9     309624e  detailed placement, estimate    +0.09       0            n/
 tree-1      309624e  clock tree, estimate            +0.05       0            +0.05   n/r              n/r  52 %, 1,339 hold buffers
 route-1     309624e  global route, before repair     -4.68       -199.19      -0.84   1,281, 10        n/r  52 %
 route-2     309624e  global route after repair       -2.85       -234.13      -2.94   1,300, 10        n/r  52 %
+place-10    309624e  detailed placement, estimate    -0.07       -0.53        n/r     849, 10          n/r  core 5.401 mm2, 49.9 %
+tree-2      309624e  clock tree, estimate            +0.01       0            +0.05   n/r              n/r  52 %, 698 hold buffers
+route-3     309624e  global route after repair       -0.03       -0.03        0.00    0, 10            n/r  52 %
 ==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run.
