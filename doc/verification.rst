@@ -251,6 +251,13 @@ with what each has been run on so far.
      - Feedback latency of 401 positions
      - Passed on the nine logs of the sign-off run at commit 309624e, with
        336.5 positions and 18,656 + 828 = 19,484 <= 21,182 cycles
+   * - ``check-bist``
+     - IDCODE, bypass, a BIST run started and polled through the TAP, its
+       fail bits and the error status, simulated on the netlist
+     - Window bank 2 with read bit 60 stuck at 0
+     - Passed on the synthesized netlist and on a netlist written from a
+       placed database before the clock tree, with done seen 5,280 cycles
+       after Update-DR and every fail bit clear
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
@@ -258,6 +265,21 @@ stopped on a part-select of the packer lane, which that commit rewrote.
 ``check-em`` has not yet seen a routed database. The 134.8 mW is the power
 that sign-off gave for the ``workload`` run at the typical corner on that
 trial database.
+
+``check-bist`` runs Verilator on ``10_final.v``, or on the netlist given by
+``BIST_NETLIST``, with cell models built from the standard-cell Liberty file
+and the functional SRAM models of the PDK, read in place. Every register and
+memory word starts from a random value. The testbench runs ``clk`` at 7.3 ns
+and ``tck`` at 40 ns with ``test_mode`` and ``scan_en`` low, resets both
+domains and then works only through the TAP. A run must set done within
+10,256 cycles with every fail bit clear, hold ``in_ready`` low for 5,129
+cycles and leave the error status at 0x00. The failing case runs on
+``1_synth.v`` with SRAM models that read one bit of window bank 2 as 0 and
+must report the fail bit of macro 14, so it reaches the fail path of the
+BIST compare in the memory wrappers, which the project testbench cannot. It
+builds in about two minutes. The SRAM models have no delays, so the run
+shows the function of the BIST and the TAP, and their timing is left to the
+``bist`` mode of sign-off.
 
 Gate-level simulation (the ``gatesim`` check of ``signoff run``) has not
 been run yet, so the gate-level runs from random memory contents that the

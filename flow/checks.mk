@@ -11,14 +11,15 @@ EM_DB           ?= $(BUILD)/10_final.odb
 EM_IR_DIR       ?= build/signoff/$(DESIGN)/ir
 TRUNK_DB        ?= $(BUILD)/10_final.odb
 LATENCY_LOGS    ?= build/signoff/$(DESIGN)/bench
+BIST_NETLIST    ?= $(BUILD)/10_final.v
 
 .PHONY: checks checks-cases \
-        check-xprop check-scan check-em check-trunk check-latency \
-        check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case
+        check-xprop check-scan check-em check-trunk check-latency check-bist \
+        check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case check-bist-case
 
-checks: check-xprop check-scan check-em check-trunk check-latency
+checks: check-xprop check-scan check-em check-trunk check-latency check-bist
 
-checks-cases: check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case
+checks-cases: check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case check-bist-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -100,3 +101,20 @@ check-latency-case:
 	  cat $(CHECKS)/latency_case.log; echo "check_latency.py passed a feedback latency of 401 positions"; exit 1; \
 	fi
 	grep 'FAIL: fb_latency_positions 401 ' $(CHECKS)/latency_case.log
+
+# ----------------------------------------------------------------------------
+# Memory BIST and TAP on the netlist
+# ----------------------------------------------------------------------------
+
+check-bist:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_bist.py $(BIST_NETLIST) --out $(CHECKS)/bist 2>&1 | tee $(CHECKS)/bist.log
+
+# A stuck read bit in window bank 2 must set the fail bit of macro 14
+check-bist-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/check_bist.py $(BUILD)/1_synth.v --out $(CHECKS)/bist_case \
+	    --memories tests/cases/bist_stuck_bit.sv > $(CHECKS)/bist_case.log 2>&1; then \
+	  cat $(CHECKS)/bist_case.log; echo "check_bist.py passed a macro with a stuck bit"; exit 1; \
+	fi
+	grep 'FAIL: macro 14 (window bank 2, g_bank\[2\])' $(CHECKS)/bist_case.log
