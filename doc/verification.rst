@@ -199,12 +199,12 @@ reason no port-visible test catches them.
        the stream is open.
 
 Mutants 7 and 17 show a known weakness. The fail path of the BIST compare
-is not exercised by the project testbench. It was exercised by a unit
-testbench of the BIST controller with faulty behavioural memories (fail
-bits 0x4208 for stuck bits in macros 3 and 14 and an address alias in
-macro 9), but that testbench is not in the repository and ran before commit
-309624e moved the compare from the controller into the memory wrappers. The
-compare in the wrappers has not yet met a faulty memory in any simulation.
+is not exercised by the project testbench, whose memories have no faults,
+so these two mutants survive. The compare in the memory wrappers has met a
+faulty memory only in the gate-level BIST check's failing case
+(``make check-bist-case``), on the synthesized netlist, where a read bit of
+window bank 2 held at 0 sets fail bit 14 and no other. That case does not
+reach single bits of the compare, which mutant 7 changes.
 
 4 Own Checks
 ============
