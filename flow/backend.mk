@@ -48,7 +48,7 @@ $(BUILD)/stamps/8_groute: $(BUILD)/7_cts.odb FORCE
 $(BUILD)/stamps/9_route: $(BUILD)/8_groute.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/9_eco: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
 $(BUILD)/stamps/10_final: $(BUILD)/9_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
@@ -76,6 +76,8 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/9_route.log
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
+	EXTRACT_DB=$(BUILD)/9_route.odb EXTRACT_SPEF=$(BUILD)/9_route.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final

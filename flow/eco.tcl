@@ -20,20 +20,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-proc extract {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_route.spef
 }
-
-extract 9_route
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -88,11 +80,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $build/reports/eco_antenna.rpt
-
-  extract 9_eco
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
 }
 
 write_db $build/9_eco.odb
