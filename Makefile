@@ -165,3 +165,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
