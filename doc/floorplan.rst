@@ -141,19 +141,20 @@ other units are free, so the placer may spread them over the channels.
 
 Signal pins lie on the die edge, on Metal3 on the west and east edges and
 on Metal2 on the south edge, 3.36 um apart. The north edge holds only the
-supply taps. The pin order is given in the following table.
+supply taps. The pin order is given in the following table. Within a bus
+the pins run from bit 0 upwards in the direction given.
 
 =====  ============================================================  ==================
 Edge   Order                                                         Place
 =====  ============================================================  ==================
-West   ``fb_data[22:0]``, ``fb_valid[0]``, ``in_ready``,             ``clk`` at
-       ``in_valid``, ``in_data[15:0]``, ``clk``, ``rst_n``,          mid-height
-       ``in_data[31:16]``, ``fb_valid[1]``, ``fb_data[45:23]``,
+West   ``fb_data[0:22]``, ``fb_valid[0]``, ``in_ready``,             ``clk`` at
+       ``in_valid``, ``in_data[0:15]``, ``clk``, ``rst_n``,          mid-height
+       ``in_data[16:31]``, ``fb_valid[1]``, ``fb_data[23:45]``,
        south to north
 East   lanes 0 to 3, each ``out_valid``, ``out_first`` and its       lanes 0 and 1 in
        ``out_data`` byte, south to north                             the south half
-South  ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``trst_n``,     centred
-       ``tck``, ``tms``, ``tdi``, ``tdo``, ``scan_out[7:0]``,
+South  ``scan_in[0:7]``, ``scan_en``, ``test_mode``, ``trst_n``,     centred
+       ``tck``, ``tms``, ``tdi``, ``tdo``, ``scan_out[0:7]``,
        west to east
 =====  ============================================================  ==================
 

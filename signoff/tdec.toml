@@ -5,6 +5,10 @@
 include = "signoff/tdec.limits.toml"
 design = "design.json"
 
+# 92,000 placed cells and 16 macros, flat: every tool gets four times its
+# time-out
+patience = 4
+
 [vars]
 build = "build/tdec"
 layout = "10_final"
