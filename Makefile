@@ -24,7 +24,7 @@ SDC_FILES        = $(wildcard flow/sdc/*.sdc)
 export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
-.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds signoff \
+.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff \
         check-floorplan check-floorplan-case check-placed-case early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 

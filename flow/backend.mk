@@ -88,6 +88,10 @@ $(BUILD)/10_final.gds: $(BUILD)/stamps/gds
 	  -rd tech_path=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	  -rd gds="$(CELL_GDS) $(MACRO_GDS)" 2>&1 | tee $(BUILD)/logs/gds.log
 
+# The layout picture renders without a display
+layout-picture: $(BUILD)/10_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_final.tcl 2>&1 | tee $(BUILD)/logs/report_final.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

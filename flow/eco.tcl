@@ -33,20 +33,31 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Timing repair
 # ----------------------------------------------------------------------------
 
 # Only a database that misses timing is changed. Repaired cells move the
 # nets whose pins change, whose wires are then removed and routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+  }
+  return [lsort $pins]
+}
+
+proc route_changed {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 if {$setup_slack < 0 || $hold_slack < 0} {
   set before {}
   foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      lappend pins [[$iterm getInst] getLocation]
-    }
-    dict set before [$net getName] [lsort $pins]
+    dict set before [$net getName] [net_pins $net]
   }
 
   remove_fillers
@@ -57,13 +68,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   set changed 0
   foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      lappend pins [[$iterm getInst] getLocation]
-    }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -72,14 +78,24 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
   puts "ECO: $changed nets routed again"
-
   global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_antennas -report_file $build/reports/eco_antenna.rpt
+  route_changed
 }
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Wires that the detailed router laid longer than their guides can break
+# the antenna rules again. Diodes go in beside the gates, and the changed
+# nets are routed again, for at most three rounds.
+set round 0
+while {[set violations [check_antennas]] > 0 && $round < 3} {
+  puts "ECO: antenna round [incr round], $violations nets"
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 30 -diode_only
+  route_changed
+}
+check_antennas -report_file $build/reports/eco_antenna.rpt
 
 write_db $build/9_eco.odb
