@@ -160,6 +160,12 @@ VSS   (744.00, 31.34), (2216.00, 31.34)   (744.00, 1843.42), (2216.00, 1843.42)
 
 The ``VDD`` bus is the outer one on the south edge and the ``VSS`` bus is
 the outer one on the north edge. The chip grid must reach all eight taps.
+Note that the taps of the inner bus lie behind the outer bus on the same
+layer, and TopMetal2 is the top metal, so a chip wire can reach them only
+through a gap in the outer bus, which the current grid does not have. The
+taps of the two rails must move apart along the edge, with a gap in each
+outer bus beside the inner bus's taps, before the block is placed in a
+chip.
 The static drop and current density of the block are signed off from the
 taps, so the drop of the chip grid up to them adds to the block's own. The
 Procyon-TDEC Floorplan, Power Grid and Constraints, section 6, sizes the
