@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing, electrical and antenna ECO on the routed database
 # ============================================================================
 
 set fast_corner 1
@@ -23,21 +23,13 @@ set block [ord::get_db_block]
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_route.spef
-}
+read_spef -corner slow $build/9_route_max.spef
+read_spef -corner fast $build/9_route_min.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
-# Only a database that misses timing is changed. Repaired cells move the
-# nets whose pins change, whose wires are then removed and routed again.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -45,6 +37,87 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The tree builder left a few clock buffers over the kit's fanout limit of 8.
+# Each gets a twin on the same input, which takes the half of the loads
+# east of their middle.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {$iterm ne $driver} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set x 0
+  set y 0
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "ECO: [plain_name $inst] drove [llength $loads] clock pins, [llength $moved] move to its twin"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Electrical and timing repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance keep a fifth in hand at the slow corner, which covers
+# the typical corner's tighter slew limit.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# Repaired cells move the nets whose pins change, whose wires are then
+# removed and routed again.
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "ECO: $changed nets routed again"
+global_route -end_incremental
 
 proc route_changed {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -54,33 +127,7 @@ proc route_changed {} {
   global_connect
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  detailed_placement
-
-  set changed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "ECO: $changed nets routed again"
-  global_route -end_incremental
-  route_changed
-}
+route_changed
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -8,3 +8,11 @@ read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
+
+# The kit's rules are nominal. Sign-off takes the slow corner's capacitance
+# 1.12 times and the fast corner's 0.88 times theirs, and so does the ECO.
+set root [file rootname $::env(EXTRACT_SPEF)]
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef ${root}_max.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef ${root}_min.spef

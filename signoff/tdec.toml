@@ -49,6 +49,20 @@ stage = "layout"
 reason = "scan cells replace the registers at the floorplan and the chains are stitched after global placement, on ports that the RTL declares"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "constant_output"
+names = ["fb_data[21]"]
+reason = "bit 1 of lane 0's channel field: decoder 0 serves channels 0 and 1 only (Procyon-TDEC Interface, section 5)"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[30]"]
+reason = "reserved bit of the input word, sent as 0 and ignored (Procyon-TDEC Interface, section 2.1)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
