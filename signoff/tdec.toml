@@ -117,6 +117,16 @@ sources.VSS = [["TopMetal2", 744.0, 31.34], ["TopMetal2", 2216.0, 31.34],
                ["TopMetal2", 744.0, 1843.42], ["TopMetal2", 2216.0, 1843.42]]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra DRC rules run one deck per thread on the flat 5.5 mm2 die,
+# and one deck had not ended after 70 minutes. A release leaves them out
+# above 10,000 cells, so the main rules stand alone here too.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
