@@ -231,21 +231,24 @@ with what each has been run on so far.
    * - ``check-scan``
      - Every chain traced and shifted on the netlist
      - Chain 3 with a cut link
-     - Passed on a netlist written from a placed database before routing,
-       with 8 chains of 1,607 or 1,608 registers
+     - Passed on the final netlist of run route-4, with 8 chains of 1,607
+       or 1,608 registers and 3,472 shift cycles
    * - ``check-em``
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
      - Metal5 segment at 75.0 %
-     - Failed on a trial placed database without a clock tree. Metal1
-       rails reached 63.8 % near x 1912 to 1956 um, y 695 to 699 um in
-       strip S3, at 134.8 mW
+     - Failed on the final database of run route-4's first ECO, with the
+       currents of its sign-off run at 161 mW. Metal1 rails reached 73.7 %
+       near x 2395 um in the first and last rows. Every other layer and
+       via stayed under 22 %
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
      - Metal5 trunk segment at 0.200 um
-     - Passed on a clock-tree database, by the trunk's routing rule
-       (0.400 um on Metal2 to Metal5, 3.280 um on TopMetal1)
+     - Failed on run route-4's first final database on a 1.26 um Metal2
+       taper at the root buffer's pin, and passed on the final database,
+       where both trunk nets are 0.400 um wide and no other net uses
+       TopMetal1 or TopMetal2
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
@@ -255,16 +258,14 @@ with what each has been run on so far.
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
      - Window bank 2 with read bit 60 stuck at 0
-     - Passed on the synthesized netlist and on a netlist written from a
-       placed database before the clock tree, with done seen 5,280 cycles
-       after Update-DR and every fail bit clear
+     - Passed on the synthesized netlist and on the final netlist of run
+       route-4, with done seen 5,280 cycles after Update-DR and every fail
+       bit clear
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
-``check-trunk`` had no routed signal nets to check for the top layers, and
-``check-em`` has not yet seen a routed database. The 134.8 mW is the power
-that sign-off gave for the ``workload`` run at the typical corner on that
-trial database.
+The 161 mW is the power that sign-off gave for the ``workload`` run at the
+typical corner on that database.
 
 ``check-bist`` runs Verilator on ``10_final.v``, or on the netlist given by
 ``BIST_NETLIST``, with cell models built from the standard-cell Liberty file

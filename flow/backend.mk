@@ -49,7 +49,9 @@ $(BUILD)/stamps/9_route: $(BUILD)/8_groute.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/9_eco: $(BUILD)/9_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
-$(BUILD)/stamps/10_final: $(BUILD)/9_eco.odb FORCE
+$(BUILD)/stamps/9_trunk: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$< flow/reroute_trunk.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
+$(BUILD)/stamps/10_final: $(BUILD)/9_trunk.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
@@ -79,6 +81,9 @@ $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
 	EXTRACT_DB=$(BUILD)/9_route.odb EXTRACT_SPEF=$(BUILD)/9_route.spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+
+$(BUILD)/9_trunk.odb: $(BUILD)/stamps/9_trunk
+	$(OPENROAD) flow/reroute_trunk.tcl 2>&1 | tee $(BUILD)/logs/9_trunk.log
 
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
-read_db $build/9_eco.odb
+read_db $build/9_trunk.odb
 global_connect
 
 write_db $build/10_final.odb
