@@ -211,10 +211,11 @@ The Metal1 rails bind. A rail carries the current of its row pair between
 two straps of its net, so its worst segment grows with the strap pitch.
 The current-density check of that trial measured 63.8 % of the limit on
 the rails in strip S3, where the decoders' rings sit, with the straps of
-each net 75.6 um apart. They are now 50.4 um apart, which takes that
-figure to about 42.5 % and leaves room for the clock tree's power. The
-static drop and the current density of every segment are judged after
-routing.
+each net 75.6 um apart. They are now 50.4 um apart, which scales that
+figure to about 42.5 %. Note that the routed block draws 162 mW, with the
+clock tree and repair, and its rails reach 73.8 % of the limit in the
+first and last rows of strip S4 (run route-4), so the grid does not yet
+meet the 60 % derate. The static drop is 1.13 % on VDD and 1.14 % on VSS.
 
 The taps are 20 um long pins on the buses, at a quarter and three
 quarters of the core width, as given in the following table. They are the

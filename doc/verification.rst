@@ -237,10 +237,10 @@ with what each has been run on so far.
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
      - Metal5 segment at 75.0 %
-     - Failed on the final database of run route-4's first ECO, with the
-       currents of its sign-off run at 161 mW. Metal1 rails reached 73.7 %
-       near x 2395 um in the first and last rows. Every other layer and
-       via stayed under 22 %
+     - Failed on the final database of run route-4, with the currents of
+       its sign-off run 3 at 162 mW. Metal1 rails reached 73.8 % near x
+       2395 um in the first and last rows. Every other layer and via
+       stayed under 22 %
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
@@ -264,7 +264,7 @@ with what each has been run on so far.
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
-The 161 mW is the power that sign-off gave for the ``workload`` run at the
+The 162 mW is the power that sign-off gave for the ``workload`` run at the
 typical corner on that database.
 
 ``check-bist`` runs Verilator on ``10_final.v``, or on the netlist given by
