@@ -40,8 +40,11 @@ margin added 17 buffers, 293 nets were routed again, and two rounds of
 antenna repair inserted 63 and 5 diodes and left no violation.
 
 The full sign-off run on that final database (``signoff run
-signoff/tdec.toml``, 13:45 to 16:00, output ``build/signoff/tdec``) gave the
-results in the following table.
+signoff/tdec.toml``, output ``build/signoff/tdec``) gave the results in the
+following table. It was stopped after 91 minutes, once the second ECO's
+database existed, while the kit's extra DRC decks were still running (two
+of them had finished with no marker). Its drc, goals and record checks
+did not report.
 
 =====================================  ===================================
 Check                                  Result
@@ -141,3 +144,72 @@ case`` changed to a plain ``case`` (219 more cells) still failed the check
 on the synthesized netlist (110 registers differ, 1,804 without partner),
 so that is not the cause, and the change was not kept. The cause is not
 found.
+
+6 Trunk Stage and Sign-off Run 3
+================================
+
+Sign-off run 2 on the second ECO's database (output
+``build/signoff-2``, stopped after 30 minutes) found the net from the
+root buffer to the tree only partly extracted. The second ECO's detailed
+route had left a 94 um gap on Metal5 in that net, at x 293.6 to 387.8 um,
+without reporting it. The new stage ``9_trunk`` routes the ``clk`` net and
+that net again from their guides (8 minutes of routing, no violation, no
+antenna violation), and the final database is written from it.
+
+Sign-off run 3 on that final database (``signoff run signoff/tdec.toml
+--record``, output ``build/signoff-3``, with the kit's extra DRC rules left
+out as at a release) gave the results in the following table.
+
+=====================================  ===================================
+Check                                  Result
+=====================================  ===================================
+lock, design, bench, size, coverage,   pass (26 checks)
+mutants, gatesim, equiv, structure,
+crossings, placement, macros, grid,
+routing, antenna, parasitics,
+corners, clocks, sdc, constrained,
+exceptions, power, ir, drc, lvs,
+goals
+slack                                  open: setup -0.238 ns at one
+                                       endpoint at the slow corner in
+                                       func, capture and bist; hold
+                                       passes everywhere
+electrical                             open: slew on 67 macro BIST pins
+                                       at the slow corner, 22 typical,
+                                       3 fast; 476 and 428 fF on the
+                                       buffers fanout37128 and
+                                       fanout37127
+rtl                                    open: see section 5
+=====================================  ===================================
+
+The worst slack per mode and corner is given in the following table, in
+ns.
+
+=========  ===============  ===============  ===============
+Mode       Slow, setup      Typical, setup   Fast, setup
+           / hold           / hold           / hold
+=========  ===============  ===============  ===============
+func       -0.238 / +0.206  +1.811 / +0.111  +2.371 / +0.057
+shift      +5.559 / +0.206  +6.291 / +0.111  +6.702 / +0.057
+capture    -0.238 / +0.206  +1.811 / +0.111  +2.371 / +0.057
+bist       -0.238 / +0.206  +1.811 / +0.111  +2.371 / +0.057
+=========  ===============  ===============  ===============
+
+Power is 161.5 mW, the static drop 1.13 % on VDD and 1.14 % on VSS, the
+utilization 51.7 % with 93,111 placed cells of 1,571,757 um2, and the
+wire 7.27 m with 631,800 vias. DRC ran the kit's main rules only, in 32
+minutes.
+
+The tool's lines::
+
+    SIGNOFF OPEN tdec (not signed off): 26 passed; open: rtl, slack, electrical
+    PASS  drc          3 of 3 items passed, 1907 s
+    PASS  lvs          11 of 11 items passed, 1846 s
+    fail setup/func/slow_1p08V_125C: -0.23814 ns (at least 0), u_mbist_controller.compare_expect[1]$_DFF_PN0_/Q to g_buffer[6].u_sram.bist_mismatch$_DFF_P_/D
+
+7 Not checked
+=============
+
+The kit's extra DRC rules and the stricter antenna deck of the kit were
+not run on the final GDS. The BIST broadcast nets were not repaired after
+sign-off run 3, so no run shows them fixed.

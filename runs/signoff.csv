@@ -1,0 +1,23 @@
+name,figure,value
+tdec,bench_byte_offset_cycles,18656
+tdec,bench_channel_msps,10.7627
+tdec,bench_fb_latency_positions,325.3
+tdec,bench_finish_slack_cycles,4210
+tdec,bench_in_ready_stalls,48
+tdec,bench_line_lag_cycles,4
+tdec,bench_resend_start_cycles,51
+tdec,bench_resend_wait_cycles,9
+tdec,bench_rule5_waits,0
+tdec,cell_area_um2,1.57176e+06
+tdec,core_area_um2,5.40102e+06
+tdec,die_area_um2,5.50519e+06
+tdec,excepted_endpoints,7568
+tdec,exceptions,19
+tdec,hold_slack_ns,0.05677
+tdec,max_delays_ns,7.299
+tdec,period_ns,7.299
+tdec,power_mw,161.515
+tdec,setup_slack_ns,-0.238138
+tdec,synth_cells,133717
+tdec,timed_endpoints,115858
+tdec,wire_length_um,7.27352e+06
