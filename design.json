@@ -72,7 +72,8 @@
       "+test=bist_traffic",
       "+test=bist_reset",
       "+test=tap_reset",
-      "+test=slow_equalizer"
+      "+test=slow_equalizer",
+      "+test=retire"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,9 @@ TAP_HELD = 11
 TEST_RESET = 12
 SLOW = 13
 LATE_JOB = 14
+REOPEN = 15
+LATE_PASS = 16
+SYNC_WAIT = 17
 
 # A reset that expects a word at its release and old resends after it
 RESET_TRAFFIC = 1 << 16
@@ -58,15 +61,25 @@ SLOW_PASS_SHIFT = 20
 # A late job event names channel (bits 1:0), segment (7:4), pass (9:8) and
 # window (14:12), whose job must start after the next segment's sync
 
+# A reopen event names channel (bits 1:0) and segment (7:4), whose buffer gets
+# a new pass-0 sync after it retired, the cycles in bits 15:8 before a window
+# time's first level on the channel's lane
+REOPEN_LEAD_SHIFT = 8
+
+# A sync wait event names channel (bits 1:0) and segment (7:4), whose pass-0
+# sync word must wait at least the cycles in bits 15:8 in the input registers
+SYNC_WAIT_SHIFT = 8
+
 # Segment outcomes, as tdec_tb_pkg.sv numbers them
 COMPLETE = 0
 ABANDONED = 1
 DROPPED = 2
 UNFINISHED = 3
 OVERRUN = 4
+RETIRED = 5
 
 OUTCOME_NAMES = {COMPLETE: "complete", ABANDONED: "abandoned", DROPPED: "dropped", UNFINISHED: "unfinished",
-                 OVERRUN: "overrun"}
+                 OVERRUN: "overrun", RETIRED: "retired"}
 
 
 def position_cycle(position):
@@ -102,7 +115,7 @@ def config_word(address, value):
 # ----------------------------------------------------------------------------
 
 class Channel:
-    def __init__(self, phase, first_field, segments, sigma, seed, withheld=None, zero_rows=()):
+    def __init__(self, phase, first_field, segments, sigma, seed, withheld=None, zero_rows=(), retiring=()):
         self.phase = phase
         self.first_field = first_field
         self.segments = segments
@@ -110,6 +123,7 @@ class Channel:
         self.seed = seed
         self.withheld = withheld or {}
         self.zero_rows = set(zero_rows)
+        self.retiring = set(retiring)
 
 
 class Scenario:
@@ -141,6 +155,7 @@ class Segment:
         self.equal = []
         self.carried = False
         self.stale_zero = False
+        self.reopened = False
 
 
 def transmitted(channel_number, channel):
@@ -163,6 +178,7 @@ def transmitted(channel_number, channel):
         segment.sigma = channel.sigma
         segment.withheld = channel.withheld.get(k)
         segment.zero_rows = k in channel.zero_rows
+        segment.retiring = k in channel.retiring
         segments.append(segment)
     return segments
 
@@ -170,6 +186,57 @@ def transmitted(channel_number, channel):
 # ----------------------------------------------------------------------------
 # Expected behaviour
 # ----------------------------------------------------------------------------
+
+def registers(cycle, configs, stops):
+    """Enable, pass and scale registers in a cycle, back to their reset
+    values after each stop."""
+    enable, passes, scale = DEFAULT_ENABLE, DEFAULT_PASSES, DEFAULT_SCALE
+    last_stop = max([stop for stop in stops if stop < cycle], default=None)
+    for event in configs:
+        if event[1] >= cycle or (last_stop is not None and event[1] < last_stop):
+            continue
+        address, value = event[2] >> 24 & 0xF, event[2] & 0xFFFF
+        if address == 0:
+            enable = value
+        elif address == 1:
+            passes = value
+        elif address == 2:
+            scale = value
+    return enable, passes, scale
+
+
+def reopened(scenario, segments, offset, configs, stops):
+    """Segments that a reopen event starts in the buffer of a retired one.
+    Only their sync word is sent, in a cycle that the testbench picks after
+    the retirement, so their rows hold what the old segment left and only
+    the places of their bytes are known."""
+    added = []
+    for kind, _, argument in scenario.events:
+        if kind != REOPEN:
+            continue
+        c, k = argument & 3, argument >> 4 & 15
+        older = [segment for segment in segments if segment.channel == c]
+        if not older or older[-1].index != k or older[-1].outcome != RETIRED:
+            sys.exit("make_cases: %s reopens channel %d segment %d, which is not the channel's last, retired segment"
+                     % (scenario.name, c, k))
+        older = older[-1]
+        field_number = (older.field_number + 2) % model.FIELD_SEGMENTS
+        segment = Segment(c, k + 1, older.base, field_number, older.parity,
+                          np.zeros(model.DATA_SYMBOLS, dtype=np.int64), None)
+        segment.sync = older.sync + offset + model.DATA_SYMBOLS
+        segment.sigma = 0.0
+        segment.zero_rows = False
+        segment.retiring = False
+        segment.reopened = True
+        enable, passes, scale = registers(segment.sync, configs, stops)
+        segment.passes = (passes >> 2 * c & 3) + 1
+        segment.scale = scale >> 3 * c & 7
+        segment.equal = [True] * segment.passes
+        segment.bytes, _ = model.pack_segment(np.zeros(model.DATA_SYMBOLS, dtype=np.int64), field_number, None)
+        segment.outcome = OVERRUN
+        added.append(segment)
+    return added
+
 
 def expect(scenario, offset):
     """Outcome, descriptor and expected feedback and bytes of every segment."""
@@ -204,19 +271,7 @@ def expect(scenario, offset):
     for segment in sorted(segments, key=lambda one: one.sync):
         c = segment.channel
 
-        # Registers at the sync, back to their reset values after each stop
-        enable, passes, scale = DEFAULT_ENABLE, DEFAULT_PASSES, DEFAULT_SCALE
-        last_stop = max([stop for stop in stops if stop < segment.sync], default=None)
-        for event in configs:
-            if event[1] >= segment.sync or (last_stop is not None and event[1] < last_stop):
-                continue
-            address, value = event[2] >> 24 & 0xF, event[2] & 0xFFFF
-            if address == 0:
-                enable = value
-            elif address == 1:
-                passes = value
-            elif address == 2:
-                scale = value
+        enable, passes, scale = registers(segment.sync, configs, stops)
         if not enable >> c & 1:
             segment.outcome = DROPPED
             continue
@@ -268,7 +323,9 @@ def expect(scenario, offset):
             segment.outcome = UNFINISHED
         elif segment.sent < segment.passes:
             segment.outcome = OVERRUN
-    return segments
+        elif segment.retiring:
+            segment.outcome = RETIRED
+    return segments + reopened(scenario, segments, offset, configs, stops)
 
 
 # ----------------------------------------------------------------------------
@@ -294,7 +351,8 @@ def case_words(scenario, segments, offset):
         equal = sum(1 << p for p, flag in enumerate(segment.equal) if flag)
         words.append(segment.channel | segment.parity << 2 | segment.passes << 4
                      | segment.field_number << 8 | segment.outcome << 20 | equal << 24
-                     | int(segment.carried) << 28 | segment.sent << 29 | int(segment.stale_zero) << 3)
+                     | int(segment.carried) << 28 | segment.sent << 29 | int(segment.stale_zero) << 3
+                     | int(segment.reopened) << 7)
         words += [segment.base, segment.stop_cycle, len(segment.bytes)]
         words += pair_words(segment.y0)
         for p in range(segment.sent):
@@ -328,7 +386,8 @@ def check_noiseless(scenario, segments):
 def summary(scenario, segments):
     rows = []
     for segment in segments:
-        errors = int(np.count_nonzero(segment.result.decisions != segment.sent_dibits)) if segment.passes else 0
+        errors = (int(np.count_nonzero(segment.result.decisions != segment.sent_dibits))
+                  if segment.passes and not segment.reopened else 0)
         rows.append("  ch%d seg%d field %3d parity %d sync %6d passes %d/%d scale %d %-10s bytes %3d%s%s%s errors %d"
                     % (segment.channel, segment.index, segment.field_number, segment.parity, segment.sync,
                        segment.sent, segment.passes, segment.scale, OUTCOME_NAMES[segment.outcome], len(segment.bytes),
@@ -458,6 +517,29 @@ def scenarios(offset):
               (SLOW, slow_until, 0b1010 << SLOW_MASK_SHIFT | 3 << SLOW_PASS_SHIFT | 15750),
               (TAP_ERRORS, end - 500, 0x00)]
     found["slow_equalizer"] = Scenario("slow_equalizer", channels, events, end)
+
+    # Channels 2 and 3 run two passes and resend the last one so late that
+    # decoder 1 still runs its jobs when the segment retires. Each buffer then
+    # gets a new pass-0 sync in the save-and-load part of the next window
+    # time, 13 and 12 cycles before its first level, so that the two openings
+    # fall on an odd and an even cycle. While channel 2's last pass decodes
+    # during its own scan, the packer's reads, the decision writes and the
+    # resend keep the buffer's row queue full. Channel 2's phase puts the
+    # packer's reads next to the decision writes, where a data word waits 10
+    # cycles for the queue, and channel 0's phase puts its sync word right
+    # behind such a word. The testbench requires that wait to reach 8 cycles.
+    channels = [Channel(19278, 200, 1, 100.0, seed=20), Channel(0, 0, 0, 0.0, seed=21),
+                Channel(7, 40, 1, 100.0, seed=22, retiring={0}),
+                Channel(3007, 90, 1, 100.0, seed=23, retiring={0})]
+    end = end_after(channels[:1], 0, offset)
+    hold = offset + 40
+    events = [(CONFIG, 100, config_word(1, 0b01_01_11_11)),
+              (LATE_PASS, 20000, 0b1100 << SLOW_MASK_SHIFT | 1 << SLOW_PASS_SHIFT | hold),
+              (REOPEN, 0, 2 | 0 << 4 | 13 << REOPEN_LEAD_SHIFT),
+              (REOPEN, 0, 3 | 0 << 4 | 12 << REOPEN_LEAD_SHIFT),
+              (SYNC_WAIT, 0, 0 | 0 << 4 | 8 << SYNC_WAIT_SHIFT),
+              (TAP_ERRORS, end - 400, 0xC0)]
+    found["retire"] = Scenario("retire", channels, events, end)
     return found
 
 

@@ -87,7 +87,7 @@ module tdec_tb_bytes
     // An overrun segment sends whatever decisions stand in its rows, which
     // the case gives only where they are known
     if (data != expected_byte[segment][index][7:0]
-        && (seg_outcome[segment] != OUTCOME_OVERRUN || seg_zero_rows[segment]))
+        && (!(seg_outcome[segment] inside {OUTCOME_OVERRUN, OUTCOME_RETIRED}) || seg_zero_rows[segment]))
       segment_fail(segment, $sformatf("byte mismatch at index %0d: expected %02h, got %02h",
                                       index, expected_byte[segment][index][7:0], data));
     if (first != (index == first_index[segment]))

@@ -24,6 +24,9 @@ module tdec_tb_equalizer
   // is certainly in its buffer, through a full row queue
   localparam int ROW_MARGIN = 24;
 
+  // Cycles before a segment retires from which its resends stop
+  localparam int RESEND_CLOSE = 32;
+
   int     turnaround;
 
   // Pass-0 progress of each channel
@@ -67,6 +70,16 @@ module tdec_tb_equalizer
   longint buffer_accepted [4][2];
   bit     event_sent      [MAX_EVENTS];
 
+  // Cycle of the latest first level of a window time on each lane, and the
+  // cycle planned for each reopen event
+  longint lane_start [2];
+  bit     lane_busy  [2];
+  longint reopen_at  [MAX_EVENTS];
+
+  // Cycles that the sync word of each sync wait event has spent with in_ready low
+  int     sync_low   [MAX_EVENTS];
+  bit     sync_timed [MAX_EVENTS];
+
   // Word on the port
   bit          holding;
   int          held_source;
@@ -108,8 +121,16 @@ module tdec_tb_equalizer
         for (int j = 0; j < DATA_WORDS; j++)
           pair_accepted[s][p][j] = -1;
       end
-    for (int e = 0; e < MAX_EVENTS; e++)
+    for (int e = 0; e < MAX_EVENTS; e++) begin
       event_sent[e] = 0;
+      reopen_at[e]  = -1;
+      sync_low[e]   = 0;
+      sync_timed[e] = 0;
+    end
+    for (int d = 0; d < 2; d++) begin
+      lane_start[d] = -1;
+      lane_busy[d]  = 0;
+    end
     holding      = 0;
     held_source  = 0;
     held_segment = 0;
@@ -175,11 +196,17 @@ module tdec_tb_equalizer
     end
   endfunction
 
-  // Skips the words of a muted interval and gives the channel's next segment, or -1
+  // Skips the words of a muted interval and gives the channel's next segment,
+  // or -1. A segment that a reopen event starts sends no word on the line.
   function automatic int line_head(int channel);
     int segment;
     while (line_index[channel] < channel_count[channel]) begin
       segment = channel_list[channel][line_index[channel]];
+      if (seg_reopened[segment]) begin
+        line_index[channel]++;
+        line_word[channel] = -1;
+        continue;
+      end
       if (!muted(word_due(segment, line_word[channel])))
         return segment;
       line_advance(channel);
@@ -191,7 +218,8 @@ module tdec_tb_equalizer
   // the case asks for a slow equalizer, else -1
   function automatic longint pass_hold(int segment, int pass);
     for (int e = 0; e < event_count; e++)
-      if (event_kind[e] == EVENT_SLOW && event_argument[e][SLOW_MASK_LSB + seg_channel[segment]]
+      if (event_kind[e] inside {EVENT_SLOW, EVENT_LATE_PASS}
+          && event_argument[e][SLOW_MASK_LSB + seg_channel[segment]]
           && int'(event_argument[e][SLOW_PASS_LSB +: 2]) == pass && word_due(segment, -1) < event_cycle[e])
         return longint'(event_argument[e][15:0]);
     return -1;
@@ -279,7 +307,16 @@ module tdec_tb_equalizer
     end
 
     case (held_source)
-      SOURCE_EVENT: event_sent[held_event] = 1;
+      SOURCE_EVENT: begin
+        event_sent[held_event] = 1;
+        if (event_kind[held_event] == EVENT_REOPEN) begin
+          sync_accepted[reopened_segment(held_event)] = cycle;
+          occupant[channel][parity] = reopened_segment(held_event);
+          $display("tdec_tb: buffer (%0d, %0d) reopened in cycle %0d, %0d cycles after it retired and %0d after lane %0d began its last window time",
+                   channel, parity, cycle, cycle - retire_cycle(reopen_segment(held_event)),
+                   cycle - lane_start[channel / 2], channel / 2);
+        end
+      end
       SOURCE_LINE: begin
         if (held_word < 0) begin
           sync_accepted[held_segment] = cycle;
@@ -400,7 +437,10 @@ module tdec_tb_equalizer
                                       pass, position));
 
     expected = expected_level(segment, pass, position);
-    if (level != expected)
+    // A segment that still decodes during its own scan meets the packer's
+    // reads, which return decision rows, so its last pass's levels are free
+    if (level != expected
+        && !(seg_outcome[segment] == OUTCOME_RETIRED && pass == seg_passes[segment] - 1))
       segment_fail(segment, $sformatf("feedback mismatch at pass %0d position %0d: expected %0d, got %0d",
                                       pass, position, expected, level));
 
@@ -551,14 +591,17 @@ module tdec_tb_equalizer
     return 1;
   endfunction
 
-  // Resent words, the longest ready first; window starts and sync words alone when urgent
+  // Resent words, the longest ready first; window starts and sync words alone
+  // when urgent. A segment gets no resent word in its last cycles, so that a
+  // word held up behind full row queues is still judged before it retires.
   function automatic bit take_resend(bit urgent_only);
     longint ready;
     longint best;
     int     word;
     best = -1;
     for (int s = 0; s < segment_count; s++) begin
-      if (sync_accepted[s] < 0 || !buffer_free(seg_channel[s], seg_parity[s]))
+      if (sync_accepted[s] < 0 || !buffer_free(seg_channel[s], seg_parity[s])
+          || cycle + RESEND_CLOSE >= retire_cycle(s))
         continue;
       for (int p = 1; p < seg_sent[s]; p++) begin
         word = resend_word[s][p];
@@ -583,13 +626,84 @@ module tdec_tb_equalizer
     return 1;
   endfunction
 
+  // Retired segment of a reopen event, and the one that takes its buffer
+  function automatic int reopen_segment(int e);
+    return channel_list[event_argument[e][1:0]][event_argument[e][7:4]];
+  endfunction
+
+  function automatic int reopened_segment(int e);
+    return channel_list[event_argument[e][1:0]][event_argument[e][7:4] + 1];
+  endfunction
+
+  // The sync of a reopen event goes in the first cycle after the retirement
+  // that lies its lead before the lane's next window time would show its
+  // first level, so the buffer opens again while the job that the retirement
+  // cut off moves from the forward to the backward unit.
+  function automatic void plan_reopen();
+    int     segment;
+    int     lane;
+    longint due;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_kind[e] != EVENT_REOPEN || reopen_at[e] >= 0)
+        continue;
+      segment = reopen_segment(e);
+      lane    = seg_channel[segment] / 2;
+      if (sync_accepted[segment] < 0 || cycle != retire_cycle(segment))
+        continue;
+      if (lane_start[lane] < 0) begin
+        segment_fail(segment, "no window time was seen on its lane before it retired");
+        event_sent[e] = 1;
+        continue;
+      end
+      due = lane_start[lane] - longint'(event_argument[e][REOPEN_LEAD_LSB +: 8]);
+      while (due <= cycle + 1)
+        due += WINDOW_CYCLES;
+      reopen_at[e] = due;
+    end
+  endfunction
+
+  // A sync word accepted while the input word register holds a stalled word
+  // stays behind it while in_ready is low, and is judged in the cycle after
+  // in_ready rises again
+  function automatic void time_sync_waits();
+    int segment;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_kind[e] != EVENT_SYNC_WAIT || sync_timed[e])
+        continue;
+      segment = channel_list[event_argument[e][1:0]][event_argument[e][7:4]];
+      if (sync_accepted[segment] < 0 || cycle <= sync_accepted[segment])
+        continue;
+      if (!in_ready) begin
+        sync_low[e]++;
+        continue;
+      end
+      sync_timed[e] = 1;
+      $display("tdec_tb: the pass-0 sync word of channel %0d segment %0d waited %0d cycles in the input registers",
+               seg_channel[segment], channel_index(segment), sync_low[e] + 1);
+      if (sync_low[e] + 1 < int'(event_argument[e][SYNC_WAIT_LSB +: 8]))
+        segment_fail(segment, $sformatf("its sync word waited %0d cycles, and the case needs at least %0d",
+                                        sync_low[e] + 1, event_argument[e][SYNC_WAIT_LSB +: 8]));
+    end
+  endfunction
+
   // Configuration and injected words at their cycle
   function automatic bit take_event();
     int channel;
     int parity;
+    int segment;
     for (int e = 0; e < event_count; e++) begin
       if (event_sent[e] || event_cycle[e] > cycle + 1)
         continue;
+      if (event_kind[e] == EVENT_REOPEN) begin
+        if (reopen_at[e] < 0 || reopen_at[e] > cycle + 1)
+          continue;
+        segment     = reopened_segment(e);
+        held_source = SOURCE_EVENT;
+        held_event  = e;
+        held_data   = symbol_word(seg_channel[segment], seg_parity[segment], 0, 1, seg_field[segment], 0);
+        holding     = 1;
+        return 1;
+      end
       if (event_kind[e] != EVENT_CONFIG && event_kind[e] != EVENT_INJECT)
         continue;
       channel = int'(event_argument[e][tdec_pkg::IN_CHANNEL_LSB +: 2]);
@@ -634,10 +748,16 @@ module tdec_tb_equalizer
       free_cycles++;
     check_finished();
 
-    for (int d = 0; d < 2; d++)
+    for (int d = 0; d < 2; d++) begin
+      if (fb_valid[d] && !lane_busy[d])
+        lane_start[d] = cycle;
+      lane_busy[d] = fb_valid[d];
       if (fb_valid[d])
         take_feedback(d, fb_data[tdec_pkg::FB_WIDTH * d +: tdec_pkg::FB_WIDTH]);
+    end
 
+    plan_reopen();
+    time_sync_waits();
     if (!holding)
       choose_word();
     in_valid <= holding;
@@ -881,6 +1001,8 @@ module tdec_tb_equalizer
   endfunction
 
   function automatic void final_check();
+    int owed;
+    int missing;
     int missing_pass;
     int missing_position;
 
@@ -897,27 +1019,36 @@ module tdec_tb_equalizer
         check_late_job(event_argument[e]);
       if (event_kind[e] == EVENT_SLOW && rule5_waits == 0)
         fail("the slow equalizer never held a pass-0 window behind the older segment's last pass");
+      if (event_kind[e] == EVENT_SYNC_WAIT && !sync_timed[e])
+        fail($sformatf("the wait of the sync word of channel %0d segment %0d was never timed",
+                       event_argument[e][1:0], event_argument[e][7:4]));
+      if (event_kind[e] == EVENT_REOPEN && !event_sent[e])
+        fail($sformatf("the buffer of channel %0d segment %0d was never reopened",
+                       event_argument[e][1:0], event_argument[e][7:4]));
     end
+    // A segment that retires while it decodes owes the levels of every pass
+    // but the one cut off
     for (int s = 0; s < segment_count; s++) begin
-      if (seg_outcome[s] inside {OUTCOME_COMPLETE, OUTCOME_OVERRUN} && sync_accepted[s] < 0)
+      if (seg_outcome[s] inside {OUTCOME_COMPLETE, OUTCOME_OVERRUN, OUTCOME_RETIRED} && sync_accepted[s] < 0)
         segment_fail(s, "its pass-0 sync was never accepted");
-      if (!(seg_outcome[s] inside {OUTCOME_COMPLETE, OUTCOME_UNFINISHED, OUTCOME_OVERRUN}))
+      if (!(seg_outcome[s] inside {OUTCOME_COMPLETE, OUTCOME_UNFINISHED, OUTCOME_OVERRUN, OUTCOME_RETIRED}))
         continue;
       if (sync_accepted[s] < 0 || sync_accepted[s] + tdec_pkg::OUTPUT_OFFSET >= cycle)
         continue;
-      if (fb_received[s] == seg_sent[s] * SYMBOLS)
-        continue;
+      owed = seg_outcome[s] == OUTCOME_RETIRED ? seg_passes[s] - 1 : seg_sent[s];
+      missing          = 0;
       missing_pass     = -1;
       missing_position = -1;
-      for (int p = seg_sent[s] - 1; p >= 0; p--)
+      for (int p = owed - 1; p >= 0; p--)
         for (int i = SYMBOLS - 1; i >= 0; i--)
           if (fb_cycle[s][p][i] < 0) begin
+            missing++;
             missing_pass     = p;
             missing_position = i;
           end
-      segment_fail(s, $sformatf("%0d of %0d feedback levels missing, the first at pass %0d position %0d",
-                                seg_sent[s] * SYMBOLS - fb_received[s], seg_sent[s] * SYMBOLS,
-                                missing_pass, missing_position));
+      if (missing > 0)
+        segment_fail(s, $sformatf("%0d of %0d feedback levels missing, the first at pass %0d position %0d",
+                                  missing, owed * SYMBOLS, missing_pass, missing_position));
     end
   endfunction
 

@@ -29,15 +29,30 @@ package tdec_tb_pkg;
   localparam int EVENT_TEST_RESET = 12;
   localparam int EVENT_SLOW       = 13;
   localparam int EVENT_LATE_JOB   = 14;
+  localparam int EVENT_REOPEN     = 15;
+  localparam int EVENT_LATE_PASS  = 16;
+  localparam int EVENT_SYNC_WAIT  = 17;
 
   // A reset event with this argument bit expects traffic across the release
   localparam int RESET_TRAFFIC_BIT = 16;
 
   // A slow equalizer event holds the resend of one pass (bits 21:20) until
   // the cycles in bits 15:0 after the pass-0 sync, on the channels of the
-  // mask in bits 19:16, for segments whose sync is due before its cycle
+  // mask in bits 19:16, for segments whose sync is due before its cycle. A
+  // late pass event holds it in the same way without expecting a rule-5 wait.
   localparam int SLOW_MASK_LSB = 16;
   localparam int SLOW_PASS_LSB = 20;
+
+  // A reopen event names the channel (bits 1:0) and segment (bits 7:4) whose
+  // buffer gets a new pass-0 sync after it retired, in the first cycle that
+  // lies the cycles in bits 15:8 before a window time's first level on the
+  // channel's lane
+  localparam int REOPEN_LEAD_LSB = 8;
+
+  // A sync wait event names the channel (bits 1:0) and segment (bits 7:4)
+  // whose pass-0 sync word must wait at least the cycles in bits 15:8 in the
+  // input registers
+  localparam int SYNC_WAIT_LSB = 8;
 
   // Resend turnaround allowed by the interface
   localparam int TURNAROUND_LIMIT = 128;
@@ -48,6 +63,7 @@ package tdec_tb_pkg;
   localparam int OUTCOME_DROPPED    = 2;
   localparam int OUTCOME_UNFINISHED = 3;
   localparam int OUTCOME_OVERRUN    = 4;
+  localparam int OUTCOME_RETIRED    = 5;
 
   // ==========================================================================
   // Line timing
@@ -95,6 +111,7 @@ package tdec_tb_pkg;
   int          seg_equal      [MAX_SEGMENTS];
   int          seg_carried    [MAX_SEGMENTS];
   bit          seg_zero_rows  [MAX_SEGMENTS];
+  bit          seg_reopened   [MAX_SEGMENTS];
   longint      seg_base       [MAX_SEGMENTS];
   int          seg_byte_count [MAX_SEGMENTS];
   int          seg_symbols_at [MAX_SEGMENTS];
@@ -278,6 +295,7 @@ package tdec_tb_pkg;
       seg_equal[s]      = int'(word[27:24]);
       seg_carried[s]    = int'(word[28]);
       seg_zero_rows[s]  = word[3];
+      seg_reopened[s]   = word[7];
       seg_sent[s]       = int'(word[31:29]);
       seg_base[s]       = longint'(case_image[at + 1]);
       seg_byte_count[s] = int'(case_image[at + 3]);
