@@ -10,8 +10,8 @@ Procyon-TDEC Verification
 Procyon-TDEC Interface. It does not reach inside the design. It runs with
 ``clk`` at 7.299 ns and ``tck`` at 40 ns, and every run reads one case file
 with the received symbols of its segments, its events (configuration words,
-resets, BIST runs, TAP operations, muted intervals and slow-equalizer holds)
-and the expected results.
+resets, BIST runs, TAP operations, muted intervals, slow-equalizer holds and
+buffer reopenings) and the expected results.
 
 The testbench contains the parts listed in the following table.
 
@@ -51,15 +51,18 @@ decodes every segment with the configuration latched at its sync, the
 equalizer model and the saved states of the channel's previous segment,
 and packs the decisions into bytes with the carry of the previous scan. The
 events give each segment an outcome (complete, abandoned, dropped,
-unfinished or overrun), which tells the testbench which levels and bytes
-must appear. Levels and bytes are compared bit for bit. The generator stops
-when a noiseless segment that continues from saved states does not decode
-every dibit correctly.
+unfinished, overrun or retired), which tells the testbench which levels and
+bytes must appear. Levels and bytes are compared bit for bit. A retired
+segment is still decoding its last pass when it retires, so the levels of
+that pass are checked for their place and time but not for their value,
+because during the segment's own scan the packer's reads return decision rows
+to the decoder. The generator stops when a noiseless segment that continues
+from saved states does not decode every dibit correctly.
 
 2 Runs
 ======
 
-The nine runs are listed in the following table with what each shows.
+The ten runs are listed in the following table with what each shows.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +103,19 @@ The nine runs are listed in the following table with what each shows.
      - Resends held far beyond the turnaround, so that rule 5 holds pass-0
        jobs (9 waits) and the priority inheritance of section 3.6 is
        exercised.
+   * - ``retire``
+     - Channels 2 and 3 resend their last pass so late that decoder 1 is
+       still decoding when the segment retires, and each buffer is reopened
+       by a pass-0 sync right after. No level of a retired segment follows
+       its retirement. A pass-0 sync word of channel 0 waits 11 cycles
+       behind a full row queue, and its bytes still leave at t0 + D + i.
 
-All nine runs printed ``BENCH PASS`` in the sign-off run at commit 309624e
-(``signoff run --only lock,design,bench,coverage,mutants``). Their figures
-are given in the following table. Latency is the worst pass-0 feedback
+The first nine runs printed ``BENCH PASS`` in the sign-off run at commit
+309624e (``signoff run --only lock,design,bench,coverage,mutants``). All ten
+printed ``BENCH PASS`` in the bench check of ``signoff run --only bench``
+with out folder ``build/tb-mut/bench``, on the testbench of commit f20c3ad
+and the RTL of 309624e, and the nine earlier runs repeated their figures.
+The figures are given in the following table. Latency is the worst pass-0 feedback
 latency, stalls are the cycles in which ``in_valid`` was high and
 ``in_ready`` low outside reset and BIST, and finish slack is the least
 number of cycles between a segment's last level and the packer's first
@@ -121,6 +133,7 @@ bist_traffic     4         21,250  792    325.3                30      4,216
 bist_reset       3         20,520  780    325.2                12      4,779
 tap_reset        4         22,374  792    325.5                21      4,149
 slow_equalizer   16        52,992  3,276  325.3                25      460
+retire           1         5,374   732    325.2                93      5,298
 ===============  ========  ======  =====  ===================  ======  ============
 
 The two sustained runs measured 10.7627 Msymbol/s on each of the four
@@ -136,26 +149,75 @@ the schedule model's 354.5 and the limit of 400.
 3.1 Figures
 -----------
 
-The same sign-off run gave the figures in the following table.
+The coverage and mutant checks were run again on the testbench of commit
+f20c3ad and the RTL of 309624e (``signoff run --only coverage`` and
+``--only mutants``, out folders ``build/tb-mut/coverage`` and
+``build/tb-mut/mutants``). Their figures are given in the following table,
+beside those of the sign-off run at commit 309624e, which had no ``retire``
+run.
 
-===========================  ==============  ============
-Figure                       Result          Threshold
-===========================  ==============  ============
-Line coverage                930 of 930      90 %
-Branch coverage              421 of 421      90 %
-Mutants, all modules         26 of 30        85 % (26)
-Mutants, control logic       17 of 20        70 % (14)
-===========================  ==============  ============
+===========================  ===============  ==============  ============
+Figure                       Without retire   With retire     Threshold
+===========================  ===============  ==============  ============
+Line coverage                930 of 930       930 of 930      90 %
+Branch coverage              421 of 421       421 of 421      90 %
+Mutants, all modules         26 of 30         27 of 30        85 % (26)
+Mutants, control logic       17 of 20         18 of 20        70 % (14)
+===========================  ===============  ==============  ============
 
 No coverage pragma is used. Eight points in constant functions, or in code
 that constants switch off, are not counted. Mutant 0 (the write pin of
 buffer (0, 1) held at 1) was set aside by rule, because it changes only a
-macro's pins while the macro is idle.
+macro's pins while the macro is idle. The mutants are drawn from the RTL
+alone, so both runs drew the same mutants.
 
-3.2 Surviving Mutants
+3.2 Mutants Caught by the Retire Run
+------------------------------------
+
+The ``retire`` run was written for mutants 5 and 104, which survived the
+first nine runs. It lasts 39,240 cycles and checks two rules of the
+Procyon-TDEC Interface that the other runs do not reach.
+
+The first part checks that a retirement stops a job in flight (section 4).
+Channels 2 and 3 run two passes, and the equalizer model holds their pass-1
+resend until 18,696 cycles after the pass-0 sync, so decoder 1 runs the
+pass-1 jobs back to back across the retirement at t0 + D + 827. In the
+cycle of the retirement the testbench takes the window-time phase from the
+first level of the latest window on lane 1, and then reopens the buffer
+with a pass-0 sync word 13 cycles (channel 2) or 12 cycles (channel 3)
+before the next window time's first level. Both openings fall in the
+save-and-load part of the window time, one on an odd and one on an even
+cycle, while the job that the retirement cut off passes from the forward
+to the backward unit. No level may follow for the retired segment, and the
+reopened segment, which gets no data word, may send none. Mutant 5 leaves
+the cut-off job alive when its buffer opens again on an odd cycle, and
+lane 1 sends the 144 pass-1 levels of channel 3's window 2 after the
+reopening.
+
+The second part checks the byte timing of a segment whose sync word was
+judged late (section 6). While channel 2's last pass decodes during its own
+scan, the packer's reads, the decision writes and the resend compete for the
+buffer, and its row queue stays full. A sweep of channel 2's phase over 24
+cycles, simulated outside the testbench, found two phases at which a data
+word waits 10 cycles for the queue, once in every 24 cycles of the scan.
+Channel 2 runs at one of them, and channel 0's phase puts its pass-0 sync
+word right behind such a word. The testbench times the sync word's wait
+from ``in_ready``, which is low exactly while both input registers are
+full, and fails the run if the wait is below 8 cycles. It was 11 cycles.
+The bytes of channel 0's segment must still leave in cycle t0 + D + i,
+counted from the sync word's handshake. Mutant 104 loses 8 cycles of that
+wait, and the segment's bytes leave 8 cycles late.
+
+The run took 0.6 s of the 6 s budget on the RTL. It was also run outside
+sign-off on the synthesized and final netlists of sign-off run 3, from the
+all-ones start and from random starts. It passed there with the same wait
+and openings, in 2.5 to 3.8 s on the final netlist. The ``gatesim`` check
+itself was not run.
+
+3.3 Surviving Mutants
 ---------------------
 
-The mutants that survived are listed in the following table with the
+The mutants that still survive are listed in the following table with the
 reason no port-visible test catches them.
 
 .. list-table::
@@ -165,42 +227,40 @@ reason no port-visible test catches them.
    * - No.
      - Change
      - Reason
-   * - 5
-     - ``back_alive`` inverted in ``dec_scheduler``
-     - The value differs only after the job's segment has retired. It then
-       adds to a retired buffer's finished count, which the next pass-0
-       sync of that buffer clears before anything reads it.
    * - 7
      - Bit 42 of the BIST compare of buffer (3, 1) stuck at 0
      - With fault-free macro models a March read never mismatches, so a
-       compare stuck at 0 changes no port. A fault must be placed in a
-       macro to catch it, which the testbench cannot do from the ports.
+       compare stuck at 0 changes no port. Catching it needs a macro that
+       returns a wrong bit during the BIST read. The testbench cannot
+       cause one from the ports, and a sign-off bench may not reach inside
+       the design to place one in the macro model.
    * - 17
      - Whole BIST compare of window bank 0 stuck at 0
      - As for mutant 7.
    * - 26
      - Enable of extrinsic store 1 stuck at 1
-     - The store performs extra reads only. The decoder takes read data
-       exactly two cycles after its own requests.
+     - The store performs extra reads, whose data the decoder never
+       samples, because it takes read data exactly two cycles after its
+       own requests. The only other change is ``A_MEN`` high around the
+       changes of ``A_BIST_EN``, a rule on the macro pins (Procyon-TDEC
+       Interface, section 10.4) that no port shows and that the testbench
+       cannot observe without reaching inside the design.
    * - 103
      - Forward window register of decoder 1 loaded in every cycle but the
        start
-     - The register settles on the chosen job's window by cycle 11 of the
-       window time, and the sequencer first reads it at cycle 13.
-   * - 104
-     - ``waiting_wait[3]`` stuck at 0 in ``iw_writer``
-     - It matters only when a pass-0 sync word waits 8 cycles or more in
-       the skid register. No run stalls a sync word for more than one
-       cycle, and a wait of 8 needs packer reads and decision writes in
-       consecutive frames, which the ports cannot arrange.
+     - Equivalent. The register differs only in cycles 9 and 10 of a
+       window time, settles on the chosen job's window by cycle 11, and is
+       first read by the sequencer at cycle 13. No output changes.
    * - 105
      - A stream word counter never reset
-     - The counter is cleared when its stream opens and is read only while
-       the stream is open.
+     - Equivalent. The counter is cleared when its stream opens and is
+       read only while the stream is open, and a stream opens only through
+       that clear. No output changes.
 
-Mutants 7 and 17 show a known weakness. The fail path of the BIST compare
-is not exercised by the project testbench, whose memories have no faults,
-so these two mutants survive. The compare in the memory wrappers has met a
+The mutant check's proof did not settle mutants 103 and 105 in its time,
+so they count as survivors. Mutants 7 and 17 show a known weakness. The fail
+path of the BIST compare is not exercised by the project testbench, whose
+memories have no faults. The compare in the memory wrappers has met a
 faulty memory only in the gate-level BIST check's failing case
 (``make check-bist-case``), on the synthesized netlist, where a read bit of
 window bank 2 held at 0 sets fail bit 14 and no other. That case does not
