@@ -248,12 +248,12 @@ reason no port-visible test catches them.
    * - 103
      - Forward window register of decoder 1 loaded in every cycle but the
        start
-     - Equivalent. The register differs only in cycles 9 and 10 of a
+     - Judged equivalent from the RTL, without a proof. The register differs only in cycles 9 and 10 of a
        window time, settles on the chosen job's window by cycle 11, and is
        first read by the sequencer at cycle 13. No output changes.
    * - 105
      - A stream word counter never reset
-     - Equivalent. The counter is cleared when its stream opens and is
+     - Judged equivalent from the RTL, without a proof. The counter is cleared when its stream opens and is
        read only while the stream is open, and a stream opens only through
        that clear. No output changes.
 
