@@ -89,6 +89,12 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth
 	@mkdir -p $(BUILD)/logs
 	STAGE_DIR=$(BUILD) $(YOSYS) -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log > /dev/null
 
+$(BUILD)/registers.json: $(BUILD)/stamps/1_synth
+	@mkdir -p $(BUILD)/logs
+	@rm -f $@
+	STAGE_DIR=$(BUILD) SYNTH_REGISTERS=$@ $(YOSYS) -c flow/synth.tcl -l $(BUILD)/logs/registers.log > /dev/null
+	@test -s $@
+
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
@@ -150,7 +156,7 @@ early: $(EARLY_DB)
 # them to the floorplan and scan plan, and fails on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an unconnected
 # supply. Halos are judged once the placement is legal.
-ci-flow: $(BUILD)/5_scan.odb check-floorplan-case check-placed-case
+ci-flow: $(BUILD)/5_scan.odb $(BUILD)/1_synth_named.v check-floorplan-case check-placed-case
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/5_scan.def \
 	  --signoff $(SIGNOFF_CFG) --only outline,macros,pins,scan,layers
 	for mode in func shift capture bist; do \

@@ -32,6 +32,15 @@ Netlist                     ``10_final.v``              Scan-inserted netlist wi
 GDS                         ``10_final.gds``            Layout with the kit's cell and macro layouts
 ==========================  ==========================  ================================================
 
+In the final netlist a register is named after its output net as the flat
+RTL names it, followed by its type (``sync_error[0]$_DFFE_PN0P_``), so that
+a register which drives a port of its module takes the name of the net in
+the module above. The stages before the final one keep the name inside the
+register's own unit (``u_iw_writer.sync_error[0]$_DFFE_PN0P_``), and
+``build/tdec/register_names.txt`` lists each renamed register. The
+synthesized netlist that is compared with the final one,
+``1_synth_named.v``, carries the final names.
+
 Before the abstract is written, the signal pins and supply taps of the
 final DEF are held to the pin plan by the floorplan check, and the target
 stops on any pin or tap that is off the plan.

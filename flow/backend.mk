@@ -49,10 +49,12 @@ $(BUILD)/stamps/9_route: $(BUILD)/8_groute.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/9_eco: $(BUILD)/9_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
-$(BUILD)/stamps/9_trunk: $(BUILD)/9_eco.odb FORCE
+$(BUILD)/stamps/9_eco2: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+$(BUILD)/stamps/9_trunk: $(BUILD)/9_eco2.odb FORCE
 	$(call stamp,$< flow/reroute_trunk.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
-$(BUILD)/stamps/10_final: $(BUILD)/9_trunk.odb FORCE
-	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
+$(BUILD)/stamps/10_final: $(BUILD)/9_trunk.odb $(BUILD)/register_names.txt FORCE
+	$(call stamp,$< $(BUILD)/register_names.txt flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
 
@@ -63,7 +65,7 @@ $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 cts:    $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route:  $(BUILD)/9_route.odb
-eco:    $(BUILD)/9_eco.odb
+eco:    $(BUILD)/9_eco2.odb
 final:  $(BUILD)/10_final.odb
 gds:    $(BUILD)/10_final.gds
 
@@ -77,16 +79,37 @@ $(BUILD)/8_groute.odb: $(BUILD)/stamps/8_groute
 $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/9_route.log
 
+# Two rounds, each on the parasitics extracted from the one before. The
+# first round's new nets are repaired without parasitics of their own.
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
+	@rm -f $@
 	EXTRACT_DB=$(BUILD)/9_route.odb EXTRACT_SPEF=$(BUILD)/9_route.spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+	ECO_ROUND=1 ECO_INPUT=$(BUILD)/9_route.odb ECO_SPEF=$(BUILD)/9_route ECO_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+	@test -s $@
+
+$(BUILD)/9_eco2.odb: $(BUILD)/stamps/9_eco2
+	@rm -f $@
+	EXTRACT_DB=$(BUILD)/9_eco.odb EXTRACT_SPEF=$(BUILD)/9_eco.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract2.log
+	ECO_ROUND=2 ECO_INPUT=$(BUILD)/9_eco.odb ECO_SPEF=$(BUILD)/9_eco ECO_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco2.log
+	@test -s $@
 
 $(BUILD)/9_trunk.odb: $(BUILD)/stamps/9_trunk
 	$(OPENROAD) flow/reroute_trunk.tcl 2>&1 | tee $(BUILD)/logs/9_trunk.log
 
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
+	FINISH_INPUT=$(BUILD)/9_trunk.odb FINISH_OUTPUT=$@ REGISTER_NAMES=$(BUILD)/register_names.txt \
+	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
+
+# The synthesized netlist with the final register names, which sign-off
+# compares the final netlist with
+$(BUILD)/register_names.txt $(BUILD)/1_synth_named.v &: $(BUILD)/1_synth.v $(BUILD)/registers.json \
+                                                         scripts/register_names.py
+	$(PYTHON) scripts/register_names.py $< $(BUILD)/registers.json --map $(BUILD)/register_names.txt \
+	  --netlist-out $(BUILD)/1_synth_named.v
 
 $(BUILD)/10_final.gds: $(BUILD)/stamps/gds
 	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_path=$(BUILD)/10_final.def -rd out=$@ -rd top=$(DESIGN) \

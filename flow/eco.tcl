@@ -4,7 +4,8 @@
 
 set fast_corner 1
 source flow/load.tcl
-read_db $build/9_route.odb
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
@@ -23,12 +24,25 @@ set block [ord::get_db_block]
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-read_spef -corner slow $build/9_route_max.spef
-read_spef -corner fast $build/9_route_min.spef
+read_spef -corner slow $::env(ECO_SPEF)_max.spef
+read_spef -corner fast $::env(ECO_SPEF)_min.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A later round starts from the earlier round's extracted wires, and has
+# nothing to do once those are clean.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts "ECO round $round: $electrical electrical violations, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+if {$round > 1 && $electrical == 0 && $setup >= 0.0 && $hold >= 0.0} {
+  puts "ECO round $round: nothing to repair"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
 
 proc net_pins {net} {
   set pins {}
@@ -117,12 +131,24 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $changed nets routed again"
+
+# The detailed route of an earlier round can leave the trunk open without a
+# report (run route-4), so the clock port's net and the root buffer's net
+# are routed again in every round.
+set port_net [[$block findBTerm clk] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+foreach net [list $port_net [[$root findITerm X] getNet]] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 
 proc route_changed {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::build/reports/eco${::round}_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
@@ -136,13 +162,13 @@ route_changed
 # Wires that the detailed router laid longer than their guides can break
 # the antenna rules again. Diodes go in beside the gates, and the changed
 # nets are routed again, for at most three rounds.
-set round 0
-while {[set violations [check_antennas]] > 0 && $round < 3} {
-  puts "ECO: antenna round [incr round], $violations nets"
+set antenna_round 0
+while {[set violations [check_antennas]] > 0 && $antenna_round < 3} {
+  puts "ECO: antenna round [incr antenna_round], $violations nets"
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 30 -diode_only
   route_changed
 }
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/eco${round}_antenna.rpt
 
-write_db $build/9_eco.odb
+write_db $::env(ECO_OUTPUT)

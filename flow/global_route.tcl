@@ -48,8 +48,13 @@ report_tns
 # than the placement's estimate, so slew and setup are repaired again on the
 # routed lengths, and the design is routed again from scratch. Incremental
 # routing during repair did not finish one repair pass in 50 minutes.
-repair_design
+# Slew and capacitance keep a fifth in hand, since detailed routing lays
+# the long nets across the columns longer than their routes here. The
+# setup repair's unbuffering joins loads again, so the fanout limit is
+# repaired a second time after it.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 check_placement
@@ -61,7 +66,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/groute_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/groute_hold.txt
 

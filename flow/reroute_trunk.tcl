@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
-read_db $build/9_eco.odb
+read_db $build/9_eco2.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0

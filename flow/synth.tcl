@@ -28,11 +28,13 @@ read_slang {*}$include_args --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
 # ----------------------------------------------------------------------------
-# Generic synthesis, one module at a time
+# Generic synthesis
 # ----------------------------------------------------------------------------
 
-# Units keep their hierarchy through mapping, so that the flattened netlist
-# names every cell after its unit and the floorplan can size its strips.
+# read_slang elaborates the design flat, so the registers carry their unit
+# only in their names, by which the floorplan sizes its strips. The top
+# keeps its keep_hierarchy attribute, without which the mapping of the
+# frozen RTL grows by 863 cells.
 synth -top $::env(DESIGN) -run :fine
 keep_hierarchy
 synth -top $::env(DESIGN) -run fine:check
@@ -43,6 +45,17 @@ delete t:\$print
 splitnets
 yosys rename -wire t:*DFF*
 opt -purge
+
+# Each register's output net as the flat RTL names it, which the final
+# netlist takes as the register's name. Writing JSON sorts the design and
+# so changes the mapping, so the names come from a run of their own that
+# stops here.
+if {[info exists ::env(SYNTH_REGISTERS)]} {
+  select -set registers t:*DFF*
+  select @registers {%x:+[Q]}
+  write_json -selected $::env(SYNTH_REGISTERS)
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Mapping

@@ -14,7 +14,7 @@ build = "build/tdec"
 layout = "10_final"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "$build/1_synth_named.v"
 odb = "$build/$layout.odb"
 gds = "$build/$layout.gds"
 
@@ -85,7 +85,7 @@ reason = "the IEEE 1149.1 TAP reset acts directly on the TAP registers and is re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap_controller.bist_request"]
+from = ["bist_request_tck"]
 reason = "the BIST request level from the TAP enters clk through sync_2ff"
 
 [[crossing]]
@@ -95,7 +95,7 @@ reason = "BIST running and done levels enter tck through the TAP's sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_iw_writer.sync_error*", "u_op_packer.overrun*"]
+from = ["sync_error*", "overrun*"]
 reason = "sticky error flags enter tck through the TAP's sync_2ff"
 
 [[crossing]]
