@@ -33,11 +33,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # A later round starts from the earlier round's extracted wires, and has
 # nothing to do once those are clean.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                      + [sta::max_fanout_violation_count]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts "ECO round $round: $electrical electrical violations, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+puts "ECO round $round: $electrical slew and capacitance violations, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 if {$round > 1 && $electrical == 0 && $setup >= 0.0 && $hold >= 0.0} {
   puts "ECO round $round: nothing to repair"
   write_db $::env(ECO_OUTPUT)
@@ -110,10 +109,74 @@ global_connect
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance keep a fifth in hand at the slow corner, which covers
-# the typical corner's tighter slew limit.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The next larger size of a cell that is not barred
+proc larger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} {
+    return NULL
+  }
+  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    set larger [[ord::get_db] findMaster $stem$next]
+    if {$larger ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $stem$next] < 0} {
+      return $larger
+    }
+  }
+  return NULL
+}
+
+# Drivers of the pins over their slew or capacitance limit go up two sizes
+# where they can, which leaves some margin for the typical corner, in up to
+# four passes
+proc upsize_drivers {} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set file $::build/reports/eco${::round}_sizing.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set report [read $channel]
+    close $channel
+    set drivers {}
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $inst_name in the slew and capacitance report"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [$driver getInst] 1
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      set larger [larger_master [$inst getMaster]]
+      if {$larger ne "NULL" && [larger_master $larger] ne "NULL"} {
+        set larger [larger_master $larger]
+      }
+      if {$larger ne "NULL" && ![$inst isFixed]} {
+        $inst swapMaster $larger
+        incr resized
+      }
+    }
+    puts "ECO: sizing pass $pass, [dict size $drivers] drivers over a limit, $resized upsized"
+    if {$resized == 0} break
+  }
+}
+
+# The first round repairs slew, capacitance and fanout by buffering. New
+# nets have no parasitics until the next round, in which the buffering of
+# the first had made 0.46 pF nets (run route-5), so a later round only
+# sizes drivers up, and setup repair only sizes and swaps pins. Antenna
+# diodes count as fanout here but not at sign-off, so no later round
+# repairs fanout.
+if {$round == 1} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+} else {
+  upsize_drivers
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
