@@ -167,8 +167,8 @@ The grid is given in the following table.
 Layer        Shapes                                      Purpose
 ===========  ==========================================  ==============================
 Metal1       0.44 um follow-pin rails                    cell supply
-TopMetal1    2.2 um straps north to south, 50.4 um       core grid, stacked vias down
-             pitch, VDD and VSS 25.2 um apart            to the rails
+TopMetal1    2.2 um straps north to south, 33.6 um       core grid, stacked vias down
+             pitch, VDD and VSS 16.8 um apart            to the rails
 Metal5       2.81 um VDD and VSS stripes along every     macro supply, Metal4 to
              eighth pair of the macros' Metal4 supply    Metal5 vias along the
              pins, 89.92 um pitch                        stripe
@@ -211,11 +211,13 @@ The Metal1 rails bind. A rail carries the current of its row pair between
 two straps of its net, so its worst segment grows with the strap pitch.
 The current-density check of that trial measured 63.8 % of the limit on
 the rails in strip S3, where the decoders' rings sit, with the straps of
-each net 75.6 um apart. They are now 50.4 um apart, which scales that
-figure to about 42.5 %. Note that the routed block draws 162 mW, with the
-clock tree and repair, and its rails reach 73.8 % of the limit in the
-first and last rows of strip S4 (run route-4), so the grid does not yet
-meet the 60 % derate. The static drop is 1.13 % on VDD and 1.14 % on VSS.
+each net 75.6 um apart. They were then set 50.4 um apart and are now
+33.6 um apart. Note that the routed block still fails the 60 % derate.
+Its worst rail segments lie at x 2375 to 2433 um near y 1795 um and near
+y 60 um, and they reached 73.8 % with straps 50.4 um apart (run route-4)
+and 82.4 % with straps 33.6 um apart (run route-5), at the same places.
+Those segments are therefore not fed by the core straps, and the cause is
+not yet found. The static drop is within 1.6 % on both rails.
 
 The taps are 20 um long pins on the buses, at a quarter and three
 quarters of the core width, as given in the following table. They are the

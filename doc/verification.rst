@@ -291,8 +291,8 @@ with what each has been run on so far.
    * - ``check-scan``
      - Every chain traced and shifted on the netlist
      - Chain 3 with a cut link
-     - Passed on the final netlist of run route-4, with 8 chains of 1,607
-       or 1,608 registers and 3,472 shift cycles
+     - Passed on the final netlists of runs route-4 and route-5, with 8
+       chains of 1,607 or 1,608 registers and 3,472 shift cycles
    * - ``check-em``
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
@@ -300,15 +300,17 @@ with what each has been run on so far.
      - Failed on the final database of run route-4, with the currents of
        its sign-off run 3 at 162 mW. Metal1 rails reached 73.8 % near x
        2395 um in the first and last rows. Every other layer and via
-       stayed under 22 %
+       stayed under 22 %. Failed again on the final database of run
+       route-5 with the currents of sign-off run 4, at 82.4 % in the
+       same places, with every other layer and via under 18 %
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
      - Metal5 trunk segment at 0.200 um
      - Failed on run route-4's first final database on a 1.26 um Metal2
-       taper at the root buffer's pin, and passed on the final database,
-       where both trunk nets are 0.400 um wide and no other net uses
-       TopMetal1 or TopMetal2
+       taper at the root buffer's pin, and passed on the final databases
+       of runs route-4 and route-5, where both trunk nets are 0.400 um
+       wide and no other net uses TopMetal1 or TopMetal2
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
@@ -318,9 +320,9 @@ with what each has been run on so far.
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
      - Window bank 2 with read bit 60 stuck at 0
-     - Passed on the synthesized netlist and on the final netlist of run
-       route-4, with done seen 5,280 cycles after Update-DR and every fail
-       bit clear
+     - Passed on the synthesized netlist and on the final netlists of
+       runs route-4 and route-5, with done seen 5,280 cycles after
+       Update-DR and every fail bit clear
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
