@@ -314,8 +314,9 @@ with what each has been run on so far.
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
-     - Passed on the nine logs of the sign-off run at commit 309624e, with
-       336.5 positions and 18,656 + 828 = 19,484 <= 21,182 cycles
+     - Passed on the nine logs of the sign-off run at commit 309624e and
+       on the ten logs of sign-off run 4 (run route-5), with 336.5
+       positions and 18,656 + 828 = 19,484 <= 21,182 cycles
    * - ``check-bist``
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
