@@ -54,6 +54,7 @@ PDN_SETTINGS      = $(KIT_SETTINGS) MACRO_CELLS HALO_OTHER_EDGE RAIL_WIDTH MACRO
                     STRAP_TM1_WIDTH STRAP_TM1_PITCH \
                     STRAP_TM2_WIDTH STRAP_TM2_PITCH BUS_TM2_WIDTH TAP_LENGTH
 PLACE_SETTINGS    = $(KIT_SETTINGS) PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DPLACE_SETTINGS   = $(PLACE_SETTINGS) HALO_PIN_EDGE
 SCAN_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS
 STAGE_COMMON      = flow/load.tcl $(SDC_FILES)
 
@@ -68,7 +69,7 @@ $(BUILD)/stamps/4_gplace: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/stamps/5_scan: $(BUILD)/4_gplace.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(STAGE_COMMON),$(SCAN_SETTINGS))
 $(BUILD)/stamps/6_dplace: $(BUILD)/5_scan.odb FORCE
-	$(call stamp,$< flow/detail_place.tcl $(STAGE_COMMON),$(PLACE_SETTINGS))
+	$(call stamp,$< flow/detail_place.tcl $(STAGE_COMMON),$(DPLACE_SETTINGS))
 $(BUILD)/stamps/place_timing: $(BUILD)/6_dplace.odb FORCE
 	$(call stamp,$< flow/report_place.tcl $(STAGE_COMMON),$(PLACE_SETTINGS))
 
