@@ -9,17 +9,21 @@ XPROP_DESIGN    ?= $(DESIGN_JSON)
 SCAN_NETLIST    ?= $(BUILD)/10_final.v
 EM_DB           ?= $(BUILD)/10_final.odb
 EM_IR_DIR       ?= build/signoff/$(DESIGN)/ir
+EM_POWER        ?= build/signoff/$(DESIGN)/power/instances.tsv
+NGSPICE         ?= ngspice
 TRUNK_DB        ?= $(BUILD)/10_final.odb
 LATENCY_LOGS    ?= build/signoff/$(DESIGN)/bench
 BIST_NETLIST    ?= $(BUILD)/10_final.v
 
 .PHONY: checks checks-cases \
-        check-xprop check-scan check-em check-trunk check-latency check-bist \
-        check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case check-bist-case
+        check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist \
+        check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
+        check-bist-case
 
-checks: check-xprop check-scan check-em check-trunk check-latency check-bist
+checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist
 
-checks-cases: check-xprop-case check-scan-case check-em-case check-trunk-case check-latency-case check-bist-case
+checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
+              check-bist-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -71,6 +75,25 @@ check-em-case:
 	  cat $(CHECKS)/em_case.log; echo "check_em.py passed a segment over its limit"; exit 1; \
 	fi
 	grep 'FAIL: Metal5 75.0%' $(CHECKS)/em_case.log
+
+# The same limits on a solve of the sign-off run's power without the grid
+# model's 1 mOhm pin joints, which make up Metal1 currents along cell rows
+# (verification notes, "Supply current density")
+check-em-grid:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_em_grid.py --db $(EM_DB) --lef $(TECH_LEF) --power $(EM_POWER) \
+	    --toml $(SIGNOFF_CFG) --net VDD --net VSS --work $(CHECKS)/em_grid --ngspice $(NGSPICE) \
+	    2>&1 | tee $(CHECKS)/em_grid.log
+
+check-em-grid-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/check_em_grid.py --def tests/cases/em_grid_over_limit/layout.def --cell-lef $(CELL_LEF) \
+	    --lef $(TECH_LEF) --power tests/cases/em_grid_over_limit/power.tsv --source VDD:Metal1:1.0:3.78 \
+	    --source VSS:Metal1:1.0:0 --source-size 0.4 --net VDD --net VSS --work $(CHECKS)/em_grid_case \
+	    --ngspice $(NGSPICE) > $(CHECKS)/em_grid_case.log 2>&1; then \
+	  cat $(CHECKS)/em_grid_case.log; echo "check_em_grid.py passed a rail over its limit"; exit 1; \
+	fi
+	grep 'FAIL: Metal1 473.9%, 2.0850 mA of 0.4400 mA, 0.44 um, VDD' $(CHECKS)/em_grid_case.log
 
 # ----------------------------------------------------------------------------
 # Clock trunk width and top layers
