@@ -9,9 +9,11 @@
 # pin to one node of the pin by 1 mOhm, so that a row of multi-finger cells
 # forms a chain of near shorts along the rail, and the rail pieces between
 # two cells' fingers carry the whole current that flows along the row. Here
-# each pin node is taken out and its current is shared among its
-# rectangles; the deck is then solved by ngspice, and the currents are
-# written in the sign-off run's format for check_em.py to judge.
+# each standard cell's pin node is taken out and its current is shared
+# among its rectangles. A hard macro keeps its joints, as in the sign-off
+# run, since its own grid ties its supply pins together. The deck is then
+# solved by ngspice, and the currents are written in the sign-off run's
+# format for check_em.py to judge.
 
 import argparse
 import collections
@@ -34,7 +36,8 @@ parser.add_argument("--source", action="append", default=[], metavar="NET:LAYER:
 parser.add_argument("--source-size", type=float, default=10.0, help="side of a tap's square, um")
 parser.add_argument("--net", action="append", required=True, help="supply nets to judge")
 parser.add_argument("--volts", type=float, default=1.2)
-parser.add_argument("--keep-block-joints", action="store_true", help="keep the 1 mOhm joints of hard macros' pins")
+parser.add_argument("--split-block-pins", action="store_true",
+                    help="share hard macros' currents among their pin rectangles too, in place of their joints")
 parser.add_argument("--power-scale", type=float, default=1.25)
 parser.add_argument("--derate", type=float, default=0.6)
 parser.add_argument("--work", required=True, help="folder for the decks and solutions")
@@ -194,7 +197,7 @@ def judge(net):
             fail(f"{net}: cannot read {deck}: {line.strip()}")
     if not resistors or not supplies:
         fail(f"{net}: {deck} holds no grid or no source")
-    if args.keep_block_joints:
+    if not args.split_block_pins:
         for pin in block_pins:
             resistors += [(pin, node, 1e-3) for node in joints.pop(pin)]
 
@@ -219,7 +222,7 @@ def judge(net):
     for pin, current in sinks.items():
         if not pin.startswith("ITermNode_"):
             fail(f"{net}: a sink on {pin}, not on a pin node")
-        if args.keep_block_joints and pin in block_pins:
+        if not args.split_block_pins and pin in block_pins:
             if find(pin) != top:
                 lost += current
             loads[pin] += current

@@ -11,8 +11,8 @@
 #
 # OpenROAD's grid model (PSM) gives every cell pin a node of its own, joined
 # by 1 mOhm to each rectangle of the pin. write_pg_spice writes that network,
-# the cells' currents and the sources; check_em_grid.py takes the 1 mOhm
-# joints out before it solves the deck.
+# the cells' currents and the sources; check_em_grid.py takes the standard
+# cells' 1 mOhm joints out before it solves the deck.
 
 if {[catch {
 
