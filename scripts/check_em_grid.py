@@ -21,7 +21,8 @@ import os
 import re
 import subprocess
 import sys
-import tomllib
+
+import signoff_config
 
 parser = argparse.ArgumentParser()
 layout = parser.add_mutually_exclusive_group(required=True)
@@ -95,8 +96,7 @@ if not ohms:
 
 sources = collections.defaultdict(list)
 if args.toml:
-    with open(args.toml, "rb") as file:
-        config = tomllib.load(file)
+    config = signoff_config.load(args.toml)
     try:
         for net, points in config["power"]["sources"].items():
             for layer_name, x, y in points:

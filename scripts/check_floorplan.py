@@ -7,7 +7,7 @@ import argparse
 import os
 import re
 import sys
-import tomllib
+import signoff_config
 from collections import defaultdict
 
 CHECKS = ["outline", "macros", "halos", "pins", "scan", "layers"]
@@ -453,8 +453,7 @@ def main():
 
     config = read_config(options.config)
     if options.signoff:
-        with open(options.signoff, "rb") as handle:
-            config["SIGNOFF_SOURCES"] = tomllib.load(handle).get("power", {}).get("sources", {})
+        config["SIGNOFF_SOURCES"] = signoff_config.load(options.signoff).get("power", {}).get("sources", {})
     kit = config["KIT_DIR"]
     lefs = [config["TECH_LEF"], config["CELL_LEF"]] + [f"{kit}/sg13g2_sram/lef/{cell}.lef" for cell in config["MACRO_CELLS"].split()]
     sizes = read_lef_sizes(lefs)
