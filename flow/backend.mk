@@ -53,7 +53,9 @@ $(BUILD)/stamps/9_eco2: $(BUILD)/9_eco.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
 $(BUILD)/stamps/9_trunk: $(BUILD)/9_eco2.odb FORCE
 	$(call stamp,$< flow/reroute_trunk.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
-$(BUILD)/stamps/10_final: $(BUILD)/9_trunk.odb $(BUILD)/register_names.txt FORCE
+$(BUILD)/stamps/9_fix: $(BUILD)/9_trunk.odb FORCE
+	$(call stamp,$< flow/eco_fix.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+$(BUILD)/stamps/10_final: $(BUILD)/9_fix.odb $(BUILD)/register_names.txt FORCE
 	$(call stamp,$< $(BUILD)/register_names.txt flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
@@ -100,8 +102,18 @@ $(BUILD)/9_eco2.odb: $(BUILD)/stamps/9_eco2
 $(BUILD)/9_trunk.odb: $(BUILD)/stamps/9_trunk
 	$(OPENROAD) flow/reroute_trunk.tcl 2>&1 | tee $(BUILD)/logs/9_trunk.log
 
+# Drivers still over a slew or capacitance limit on the extracted wires go
+# up in size, or get a buffer where they have no larger size
+$(BUILD)/9_fix.odb: $(BUILD)/stamps/9_fix
+	@rm -f $@
+	EXTRACT_DB=$(BUILD)/9_trunk.odb EXTRACT_SPEF=$(BUILD)/9_trunk.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract3.log
+	FIX_INPUT=$(BUILD)/9_trunk.odb FIX_SPEF=$(BUILD)/9_trunk FIX_OUTPUT=$@ \
+	  $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/9_fix.log
+	@test -s $@
+
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final
-	FINISH_INPUT=$(BUILD)/9_trunk.odb FINISH_OUTPUT=$@ REGISTER_NAMES=$(BUILD)/register_names.txt \
+	FINISH_INPUT=$(BUILD)/9_fix.odb FINISH_OUTPUT=$@ REGISTER_NAMES=$(BUILD)/register_names.txt \
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
 
 # The synthesized netlist with the final register names, which sign-off
@@ -125,7 +137,8 @@ layout-picture: $(BUILD)/10_final.odb
 # ----------------------------------------------------------------------------
 
 # The whole sign-off on the final database, then the project's own checks,
-# some of which read the sign-off run's current files and bench logs
+# some of which read the sign-off run's current files and bench logs. Every
+# check runs even when one fails (check-em does, see signoff/pending).
 signoff: $(BUILD)/10_final.gds
 	signoff run $(SIGNOFF_CFG)
-	$(MAKE) checks
+	$(MAKE) -k checks
