@@ -212,12 +212,13 @@ two straps of its net, so its worst segment grows with the strap pitch.
 The current-density check of that trial measured 63.8 % of the limit on
 the rails in strip S3, where the decoders' rings sit, with the straps of
 each net 75.6 um apart. They were then set 50.4 um apart and are now
-33.6 um apart. Note that the routed block still fails the 60 % derate.
-Its worst rail segments lie at x 2375 to 2433 um near y 1795 um and near
-y 60 um, and they reached 73.8 % with straps 50.4 um apart (run route-4)
-and 82.4 % with straps 33.6 um apart (run route-5), at the same places.
-Those segments are therefore not fed by the core straps, and the cause is
-not yet found. The static drop is within 1.6 % on both rails.
+33.6 um apart. The current files of the routed block's sign-off runs
+still put rail pieces over the 60 % derate, at 73.8 % with straps 50.4 um
+apart (run route-4) and 82.4 % with straps 33.6 um apart (run route-5), at
+the same places. Those currents come from the IR analysis's model of cell
+pins, not from the grid (Procyon-TDEC Verification, section 4.1). Solved
+without that model's pin joints, the worst Metal1 share on run route-5 is
+27.3 %. The static drop is within 1.6 % on both rails.
 
 The taps are 20 um long pins on the buses, at a quarter and three
 quarters of the core width, as given in the following table. They are the

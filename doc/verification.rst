@@ -291,8 +291,8 @@ with what each has been run on so far.
    * - ``check-scan``
      - Every chain traced and shifted on the netlist
      - Chain 3 with a cut link
-     - Passed on the final netlists of runs route-4 and route-5, with 8
-       chains of 1,607 or 1,608 registers and 3,472 shift cycles
+     - Passed on the final netlists of runs route-4, route-5 and route-6,
+       with 8 chains of 1,607 or 1,608 registers and 3,472 shift cycles
    * - ``check-em``
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
@@ -302,7 +302,18 @@ with what each has been run on so far.
        2395 um in the first and last rows. Every other layer and via
        stayed under 22 %. Failed again on the final database of run
        route-5 with the currents of sign-off run 4, at 82.4 % in the
-       same places, with every other layer and via under 18 %
+       same places, with every other layer and via under 18 %, and on
+       that of run route-6 with sign-off run 6, at 83.6 %. Those currents
+       come from the grid model (section 4.1)
+   * - ``check-em-grid``
+     - The same limits on the sign-off run's power, solved by ngspice on
+       OpenROAD's grid network without the standard cells' pin joints
+       (section 4.1)
+     - Metal1 rail at 473.9 %
+     - Passed on the final database of run route-5 with the power of
+       sign-off run 4, at 27.3 % on Metal1 and under 19 % elsewhere, and
+       on that of run route-6 with sign-off run 6, at 28.3 % on Metal1
+       and under 19 % elsewhere
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
@@ -310,20 +321,22 @@ with what each has been run on so far.
      - Failed on run route-4's first final database on a 1.26 um Metal2
        taper at the root buffer's pin, and passed on the final databases
        of runs route-4 and route-5, where both trunk nets are 0.400 um
-       wide and no other net uses TopMetal1 or TopMetal2
+       wide and no other net uses TopMetal1 or TopMetal2, and on the
+       final database of run route-6 alike
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
      - Passed on the nine logs of the sign-off run at commit 309624e and
-       on the ten logs of sign-off run 4 (run route-5), with 336.5
-       positions and 18,656 + 828 = 19,484 <= 21,182 cycles
+       on the ten logs of sign-off runs 4 and 6 (runs route-5 and
+       route-6), with 336.5 positions and 18,656 + 828 = 19,484 <= 21,182
+       cycles
    * - ``check-bist``
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
      - Window bank 2 with read bit 60 stuck at 0
      - Passed on the synthesized netlist and on the final netlists of
-       runs route-4 and route-5, with done seen 5,280 cycles after
-       Update-DR and every fail bit clear
+       runs route-4, route-5 and route-6, with done seen 5,280 cycles
+       after Update-DR and every fail bit clear
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
@@ -345,6 +358,47 @@ builds in about two minutes. The SRAM models have no delays, so the run
 shows the function of the BIST and the TAP, and their timing is left to the
 ``bist`` mode of sign-off.
 
-Gate-level simulation (the ``gatesim`` check of ``signoff run``) has not
-been run yet, so the gate-level runs from random memory contents that the
-Procyon-TDEC Design Review names for finding R4 are still to be done.
+Gate-level simulation is the ``gatesim`` check of ``signoff run``. It ran
+every bench run on the synthesized and the final netlist from three random
+starts and from all ones, which also fill the memories, and passed in
+sign-off run 4 (run route-5). Those are the gate-level runs from random
+memory contents that the Procyon-TDEC Design Review names for finding R4.
+
+4.1 Supply Current Density
+--------------------------
+
+``check-em`` judges the currents of the sign-off run's IR analysis, as the
+requirements ask. On runs route-4 and route-5 it failed at 73.8 % and
+82.4 % on Metal1, always in short rail pieces between two neighbouring
+cells, while every other layer stayed under 22 %. Those currents are not
+physical. The IR analysis is OpenROAD's grid model, which gives every cell
+pin a node of its own and joins it to each rectangle of the pin by
+1 mOhm. A scan flip-flop's ``VSS`` pin is the rail rectangle and six
+fingers, so its node joins points up to 15 um apart along the rail, and a
+row of such cells forms a chain of near shorts. Current then flows along
+the row through the joints, and the rail piece between one cell's last
+finger and the next cell's first carries all of it. On the final database
+of run route-5 the ``VSS`` rail at y 1795.5 um carries 0.2705 mA in the
+0.26 um piece at x 2375.45 um, while its neighbours carry 0.7 and 7 uA
+and the nearest via stack 9.9 uA. The model's joints are left out of the
+current file, so the file itself breaks Kirchhoff's current law at those
+nodes. ngspice, solving the same network with the same currents, gives
+the same 0.2705 mA, so the solution is right for the model and the model
+makes the current.
+
+``check-em-grid`` stands in. It writes the same network with OpenROAD's
+``write_pg_spice``, from the database, the sign-off run's power per
+instance and the eight taps of the sign-off configuration, with the layer
+resistances of the technology LEF. It then takes out the joints of every
+standard cell and shares the cell's current among the rectangles of its
+pin, solves the network with ngspice, writes the currents in the sign-off
+run's format and hands them to ``check-em``'s judge. A hard macro keeps
+its joints, as in the sign-off run, since its own grid ties its supply
+pins together. On the final database of run route-5 with the power of
+sign-off run 4 the same rail piece carries 37 uA, and the worst share of
+the limit is 27.3 % on Metal1 (a 0.26 um finger at x 930.6 um, y 661 um),
+10.9 % on Metal4, 18.2 % on TopVia1 and 16.8 % on TopMetal2. With the
+macros' currents shared among their pin rectangles as well, Metal1 reads
+27.8 %. The failing case is a rail that feeds a 2 mW cell, at 473.9 %.
+``check-em`` keeps running on the sign-off run's files and stays in
+``signoff/pending`` with a ``tool:`` reason.

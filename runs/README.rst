@@ -28,8 +28,9 @@ tree-2      309624e  clock tree, estimate            +0.01       0            +0
 route-3     309624e  global route after repair       -0.03       -0.03        0.00    0, 10            n/r  52 %
 route-4     309624e  GDS, sign-off run 3             -0.238      -0.238       +0.057  0                0    51.7 %, 93,111 cells
 route-5     309624e  GDS, sign-off run 4             +0.184      0            +0.057  0                0    51.8 %, 93,283 cells
+route-6     309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +0.065  0                0    51.7 %, 92,800 cells
 ==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
-n/r: not reached in that run. The figures of route-4 and route-5 are sign-off's, at
+n/r: not reached in that run. The figures of route-4 to route-6 are sign-off's, at
 the slow corner for setup and the fast corner for hold, on the extracted
 final database; its record gives the rest.
