@@ -152,7 +152,7 @@ Power is 161.4 mW, the worst static drop 0.92 % (VSS, 11.0 mV), the
 utilization 51.7 % with 92,800 placed cells of 1,571,232 um2, and the wire
 6.46 m with 629,149 vias (7.31 m and 638,592 in run route-5). DRC ran the
 kit's main rules and found nothing, and LVS, antenna and routing passed.
-The figures were recorded in ``runs/signoff.csv``, beside those of
+The figures were recorded in ``runs/signoff.csv``, in place of those of
 sign-off run 5.
 
 The kit's extra DRC rules (``signoff run signoff/tdec-extra-rules.toml
