@@ -64,14 +64,15 @@ violation left. The figures are given in the following table.
 =====================================  ===============  ===============
 Figure                                 route-5          route-6
 =====================================  ===============  ===============
-Violations after each iteration       36,840, 5,342,   35,438, 5,107,
+Violations after each iteration        36,840, 5,342,   35,438, 5,107,
                                        4,805, 89, 5,    4,393, 101, 18,
                                        5, 0             0
 Wire length                            7,304,016 um     6,449,857 um
 Wire on Metal2 / 3 / 4 / 5             1.325 / 1.933 /  1.277 / 1.830 /
                                        2.180 / 1.867 m  1.818 / 1.525 m
 Vias                                   636,890          627,704
-Antenna violations (check_antennas)    48 nets, 52 pins 36 nets, 41 pins
+Antenna violations (check_antennas)    48 nets,         36 nets,
+                                       52 pins          41 pins
 =====================================  ===============  ===============
 
 4 ECO Rounds
