@@ -64,3 +64,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_channel_msps"
 min = 10.76
+
+# Outline at RTL freeze: cells and macros of the frozen design at 53 % of the
+# core, 1.6:1, with the die margin of the present floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 5380000
