@@ -25,7 +25,7 @@ export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
 .PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff \
-        check-floorplan check-floorplan-case check-placed-case early ci-flow clean FORCE
+        check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-placed-case macro-pins early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-timing check-floorplan
@@ -46,14 +46,14 @@ endef
 KIT_SETTINGS      = THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_SLOW_LIB MACRO_SLOW_LIBS
 SYNTH_SETTINGS    = DESIGN CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS \
                     TIE_HIGH TIE_LOW RTL_FILES RTL_INCLUDE_DIRS CELL_SLOW_LIB MACRO_SLOW_LIBS
-FLOORPLAN_SETTINGS = $(KIT_SETTINGS) CORE_UTILIZATION CORE_ASPECT AREA_GROWTH CORE_WIDTH CORE_HEIGHT \
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) CORE_UTILIZATION DIE_ASPECT AREA_GROWTH CORE_WIDTH CORE_HEIGHT \
                     UTILIZATION_TOLERANCE CORE_MARGIN SITE \
                     MACRO_COLUMNS MACRO_END_CLEARANCE HALO_PIN_EDGE HALO_OTHER_EDGE \
                     IO_STRIP_MIN_WIDTH MACRO_STRIP_MIN_WIDTH CAPTURE_BAND PIN_LAYER_WEST_EAST PIN_LAYER_SOUTH PIN_PITCH
 PDN_SETTINGS      = $(KIT_SETTINGS) MACRO_CELLS HALO_OTHER_EDGE RAIL_WIDTH MACRO_STRIPE_PAIRS \
                     STRAP_TM1_WIDTH STRAP_TM1_PITCH \
-                    STRAP_TM2_WIDTH STRAP_TM2_PITCH BUS_TM2_WIDTH TAP_LENGTH
-PLACE_SETTINGS    = $(KIT_SETTINGS) PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                    STRAP_TM2_WIDTH STRAP_TM2_PITCH BUS_TM2_WIDTH TAP_WIDTH TAP_OFFSET
+PLACE_SETTINGS    = $(KIT_SETTINGS) PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL
 DPLACE_SETTINGS   = $(PLACE_SETTINGS) HALO_PIN_EDGE
 SCAN_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS
 STAGE_COMMON      = flow/load.tcl $(SDC_FILES)
@@ -128,6 +128,12 @@ FLOORPLAN_DEF ?= $(BUILD)/6_dplace.def
 check-floorplan: $(BUILD)/6_dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(FLOORPLAN_DEF) --signoff $(SIGNOFF_CFG)
 
+# The final layout, whose utilization must also not fall below the target
+check-floorplan-final: $(BUILD)/10_final.odb
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/10_final.def \
+	  --signoff $(SIGNOFF_CFG) --final 2>&1 | tee $(CHECKS)/floorplan.log
+
 # The check must reject a DEF whose byte-lane pin sits on the north edge
 check-floorplan-case:
 	@mkdir -p $(BUILD)/logs
@@ -136,6 +142,15 @@ check-floorplan-case:
 	  cat $(BUILD)/logs/floorplan_case.log; echo "check_floorplan.py passed a pin on the wrong edge"; exit 1; \
 	fi
 	grep 'out_data\[5\] is on the north edge' $(BUILD)/logs/floorplan_case.log
+
+# The taps of run route-6 on the inner buses must fail the tap rule
+check-floorplan-taps-case:
+	@mkdir -p $(BUILD)/logs
+	if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	    --def tests/cases/floorplan_taps_route6.def --only taps > $(BUILD)/logs/floorplan_taps_case.log; then \
+	  cat $(BUILD)/logs/floorplan_taps_case.log; echo "check_floorplan.py passed taps off the die edge"; exit 1; \
+	fi
+	grep 'VSS tap at 744.0 31.3: the straight TopMetal2 path to the south edge crosses VDD' $(BUILD)/logs/floorplan_taps_case.log
 
 # The placed-database check must reject a constraint on a port that does
 # not exist
@@ -147,6 +162,11 @@ check-placed-case: $(BUILD)/5_scan.odb
 	fi
 	grep 'in_vlid' $(BUILD)/logs/check_placed_case.log
 
+# Macro inputs against their drivers and ties after global placement
+macro-pins: $(BUILD)/4_gplace.odb
+	@mkdir -p $(BUILD)/reports
+	REPORT_DB=$< $(OPENROAD) scripts/macro_pin_report.tcl 2>&1 | tee $(BUILD)/reports/macro_pins.txt
+
 EARLY_DB ?= $(BUILD)/6_dplace.odb
 EARLY_OUT ?= build/flow-early
 
@@ -157,9 +177,9 @@ early: $(EARLY_DB)
 # them to the floorplan and scan plan, and fails on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an unconnected
 # supply. Halos are judged once the placement is legal.
-ci-flow: $(BUILD)/5_scan.odb $(BUILD)/1_synth_named.v check-floorplan-case check-placed-case
+ci-flow: $(BUILD)/5_scan.odb $(BUILD)/1_synth_named.v check-floorplan-case check-floorplan-taps-case check-placed-case
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/5_scan.def \
-	  --signoff $(SIGNOFF_CFG) --only outline,macros,pins,scan,layers
+	  --signoff $(SIGNOFF_CFG) --only outline,macros,pins,taps,scan,layers
 	for mode in func shift capture bist; do \
 	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/5_scan.odb $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/logs/check_placed_$$mode.log; \
 	done

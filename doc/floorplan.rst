@@ -5,7 +5,8 @@ Procyon-TDEC Floorplan, Power Grid and Constraints
 1 Design
 ========
 
-``tdec`` is placed flat as one rectangle, 1.6 times as wide as it is tall.
+``tdec`` is placed flat as one rectangle, 1.6 times as wide as it is tall
+at the die edge.
 Its sixteen SRAM macros are rotated by 90 degrees and stacked two to a
 column in eight columns, so that the equalizer data enters on the west
 edge, crosses the block through six logic strips and leaves as bytes on
@@ -17,13 +18,13 @@ The main figures of the layout are given in the following table.
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Core                            2940.00 x 1837.08 um (5.401 mm2)
-Die                             2960.16 x 1859.76 um
+Core                            2913.12 x 1810.62 um (5.275 mm2)
+Die                             2933.28 x 1833.30 um (5.378 mm2), 1.6:1
 Core margin                     10.08 um east and west, 11.34 um north
                                 and south
 Utilization target              53 % of the core, cells and macros
 Macros                          12 of 256x48, 4 of 256x64, 1,222,921 um2
-Rows                            486 of 3.78 um, sites of 0.48 um
+Rows                            479 of 3.78 um, sites of 0.48 um
 ==============================  ==========================================
 
 2 Outline
@@ -33,21 +34,29 @@ Utilization is the area of the standard cells, without fill and decap,
 plus the macro area, over the core area. The core is sized at the
 floorplan from the synthesized netlist after the ABC buffers are removed,
 the registers are replaced by scan cells and the tie cells are added. The
-clock tree, timing repair and hold repair then add an allowance of 18 %,
-the middle of the 15 to 20 % that such repair adds in this kit. The
-derivation is given in the following table.
+clock tree, timing repair, hold repair and the macro input diodes then add
+an allowance of 13 %. That is the growth measured on run route-6, whose
+cells grew from 1,390,175 um2 at the floorplan to 1,571,232 um2 in the
+final database, where the earlier allowance of 18 % had left the block at
+51.7 %. The derivation is given in the following table.
 
 =====================================  ================  ==================
 Step                                   Area              Note
 =====================================  ================  ==================
 Synthesized cells, without buffers     1,110,323 um2     65,384 cells
 With scan cells and ties               1,390,175 um2     floorplan stage
-Grown by 18 %                          1,640,407 um2
+Grown by 13 %                          1,570,898 um2
 Macros                                 1,222,921 um2
-Core at 53 %                           5,402,506 um2
-Width at 1.6:1, on the site grid       2940.00 um
-Height on the row grid                 1837.08 um        486 rows
+Core at 53 %                           5,271,357 um2
+Die height at 1.6:1, on the row grid   1833.30 um        479 rows
+Die width at 1.6:1, on the site grid   2933.28 um        6,069 sites
+Core at this die                       5,274,553 um2     52.97 % expected
 =====================================  ================  ==================
+
+The aspect ratio holds for the die, margins included. A die of 1.6:1
+exactly falls on both grids only where its height is a multiple of five
+rows, and 479 rows is the largest such core within the die area goal of
+5,380,000 um2.
 
 Note that the block holds about twice the cells of the first estimate
 (31,000), most of them in the decoders' pipeline registers, so the core is
@@ -55,8 +64,10 @@ larger than the 3.93 mm2 first planned.
 
 The outline is fixed at this size, and the taps with it. The floorplan
 stage still derives the core from every synthesized netlist and stops when
-the area would put utilization more than 2 points off 53 % at the fixed
-outline. The outline and the taps are then derived again together.
+the area would put utilization more than half a point off 53 % at the
+fixed outline, or the die off 1.6:1. The outline and the taps are then
+derived again together. The floorplan check holds the final database to
+the same half point on either side.
 
 3 Macro Columns
 ===============
@@ -177,7 +188,10 @@ TopMetal1    four 2.2 um straps over each macro, VDD     join the Metal5 stripes
              its west edge
 TopMetal2    2.2 um straps east to west, 75.6 um pitch   core grid
 TopMetal2    10 um VDD and VSS buses along the north     join the taps
-             and south edges
+             and south edges, the outer bus of each
+             edge cut twice for the inner bus's feeds
+TopMetal2    20 um feeds from the die edge to each       supply taps
+             bus, four per rail
 ===========  ==========================================  ==============================
 
 The rotated macros' Metal4 supply pins run east to west, VDD every
@@ -220,16 +234,30 @@ pins, not from the grid (Procyon-TDEC Verification, section 4.1). Solved
 without that model's pin joints, the worst Metal1 share on run route-5 is
 27.3 %. The static drop is within 1.6 % on both rails.
 
-The taps are 20 um long pins on the buses, at a quarter and three
-quarters of the core width, as given in the following table. They are the
-sign-off configuration's power sources.
+Each edge has two buses, 5 um apart, with VDD outside on the south edge
+and VSS outside on the north edge. A tap is a TopMetal2 feed 20 um wide
+from the die edge to the far side of its bus, and the feed is also the
+pin. The outer bus's feeds land on it from the die margin. The inner
+bus's feeds pass the outer bus through gaps of 30 um cut into it, and the
+outer bus's TopVia2 arrays in a gap are removed with it. A chip wire on
+TopMetal2 then reaches every tap straight from the die edge without
+crossing the other rail, which the earlier taps on the inner buses did
+not allow. The pieces of a cut bus stay joined through the TopMetal1
+straps below them. The buses were kept, rather than feeding the straps
+directly, because they spread each tap's current over many TopVia2 arrays.
 
-====  ==================================  ==================================
-Rail  South taps (x, y in um)             North taps (x, y in um)
-====  ==================================  ==================================
-VDD   (744.00, 16.34), (2216.00, 16.34)   (744.00, 1828.42), (2216.00, 1828.42)
-VSS   (744.00, 31.34), (2216.00, 31.34)   (744.00, 1843.42), (2216.00, 1843.42)
-====  ==================================  ==================================
+Each pair of feeds stands 20 um on either side of a quarter and three
+quarters of the core width, as given in the following table. The
+sign-off configuration feeds each rail at the middle of each feed's part
+in the die margin, where the chip wire lands, and the floorplan check
+holds both to the pins.
+
+====  ====================================  ====================================
+Rail  South taps (x in um, y from 0.00)     North taps (x in um, y to 1833.30)
+====  ====================================  ====================================
+VDD   720.00, 2176.00, to 21.34 (outer)     760.00, 2216.00, from 1796.96 (inner)
+VSS   760.00, 2216.00, to 36.34 (inner)     720.00, 2176.00, from 1811.96 (outer)
+====  ====================================  ====================================
 
 7 Scan
 ======

@@ -20,7 +20,7 @@ BIST_NETLIST    ?= $(BUILD)/10_final.v
         check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
         check-bist-case
 
-checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist
+checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
               check-bist-case

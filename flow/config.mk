@@ -34,15 +34,16 @@ TIE_LOW         = sg13g2_tielo L_LO
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core size from the scan-inserted cell area, grown for the tree and repair.
-# The outline is fixed at the size that this gave on the full RTL, and the
-# floorplan fails if the area moves utilization off its target.
+# Core size from the scan-inserted cell area, grown for the tree and repair
+# by the 13.0 % that run route-6 measured. The outline is fixed at the size
+# that this gave on the full RTL, with the die at 1.6:1, and the floorplan
+# fails if the area moves utilization more than half a point off target.
 CORE_UTILIZATION = 0.53
-CORE_ASPECT      = 1.6
-AREA_GROWTH      = 1.18
-CORE_WIDTH       = 2940.00
-CORE_HEIGHT      = 1837.08
-UTILIZATION_TOLERANCE = 0.02
+DIE_ASPECT       = 1.6
+AREA_GROWTH      = 1.13
+CORE_WIDTH       = 2913.12
+CORE_HEIGHT      = 1810.62
+UTILIZATION_TOLERANCE = 0.005
 CORE_MARGIN      = 10.08
 SITE             = CoreSite
 
@@ -79,7 +80,8 @@ STRAP_TM1_PITCH     = 33.6
 STRAP_TM2_WIDTH     = 2.2
 STRAP_TM2_PITCH     = 75.6
 BUS_TM2_WIDTH       = 10.0
-TAP_LENGTH          = 20.0
+TAP_WIDTH           = 20.0
+TAP_OFFSET          = 20.0
 
 # ----------------------------------------------------------------------------
 # Scan

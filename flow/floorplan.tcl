@@ -137,21 +137,33 @@ set grown_area [expr {$cell_area * $::env(AREA_GROWTH)}]
 set core_area  [expr {($grown_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 set site_width 0.48
 set row_height 3.78
-set derived_width  [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
-set derived_height [expr {$row_height * round($derived_width / $::env(CORE_ASPECT) / $row_height)}]
+set margin $::env(CORE_MARGIN)
+set core_x0 [expr {$site_width * ceil($margin / $site_width)}]
+set core_y0 [expr {$row_height * ceil($margin / $row_height)}]
+
+# The die, margins included, is held at the aspect ratio
+set aspect $::env(DIE_ASPECT)
+set linear [expr {2 * $core_x0 + 2 * $core_y0 * $aspect}]
+set die_height [expr {($linear + sqrt($linear * $linear + 4 * $aspect * ($core_area - 4 * $core_x0 * $core_y0))) / (2 * $aspect)}]
+set derived_height [expr {$row_height * round(($die_height - 2 * $core_y0) / $row_height)}]
+set derived_width  [expr {$site_width * round((($derived_height + 2 * $core_y0) * $aspect - 2 * $core_x0) / $site_width)}]
 puts "Floorplan: the area calls for a core of [format %.2f $derived_width] x [format %.2f $derived_height] um"
 
 set core_width  $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
+set die_width  [expr {$core_width + 2 * $core_x0}]
+set die_height [expr {$core_height + 2 * $core_y0}]
 set utilization [expr {($grown_area + $macro_area) / ($core_width * $core_height)}]
-puts "Floorplan: utilization [format %.1f [expr {100 * $utilization}]] % at the fixed outline"
+puts "Floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.4f [expr {$die_width / $die_height}]]:1,\
+  [format %.0f [expr {$die_width * $die_height}]] um2"
+puts "Floorplan: utilization [format %.2f [expr {100 * $utilization}]] % expected at the fixed outline"
 if {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
-  error "the synthesized area gives [format %.1f [expr {100 * $utilization}]] % utilization at the fixed outline:\
+  error "the synthesized area gives [format %.2f [expr {100 * $utilization}]] % utilization at the fixed outline:\
     derive the outline again, then the taps in the sign-off configuration"
 }
-set margin $::env(CORE_MARGIN)
-set core_x0 [expr {$site_width * ceil($margin / $site_width)}]
-set core_y0 [expr {$row_height * ceil($margin / $row_height)}]
+if {abs($die_width / $die_height - $aspect) > 0.001 * $aspect} {
+  error "the die is [format %.4f [expr {$die_width / $die_height}]]:1, not $aspect:1"
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 

@@ -81,35 +81,127 @@ pdngen
 # Supply taps
 # ----------------------------------------------------------------------------
 
-# Two taps per rail on each bus, at a quarter and three quarters of the
-# width. The chip grid lands on them from above on TopMetal2.
+# Each rail has two taps on the north and two on the south edge, each a
+# TopMetal2 feed from the die edge to its own bus, beside a quarter and
+# three quarters of the width. The inner bus's feed passes the outer bus
+# through a gap cut into it, and the outer bus's vias in the gap go with
+# it, so that a chip wire on TopMetal2 reaches every tap without crossing
+# the other rail.
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set tap [expr {$::env(TAP_LENGTH) / 2.0}]
+set die_y1 [dbu [[$block getDieArea] yMax]]
+set tap_half [expr {$::env(TAP_WIDTH) / 2.0}]
+set tap_offset $::env(TAP_OFFSET)
 set width [expr {$core_x1 - $core_x0}]
+
+set buses {}
 foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  set bterm [odb::dbBTerm_create $net $name]
-  $bterm setIoType INOUT
-  $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
-  $bterm setSpecial
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box getDX] <= [$box getDY]} continue
       if {[dbu [$box getDY]] < $bus - 0.01} continue
+      lappend buses [list $name $box [dbu [$box yMin]] [dbu [$box yMax]]]
+    }
+  }
+}
+
+foreach name {VDD VSS} {
+  set bterm [odb::dbBTerm_create [$block findNet $name] $name]
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setSpecial
+}
+
+foreach edge {south north} {
+  if {$edge eq "south"} {
+    set pair [lrange [lsort -real -index 2 $buses] 0 1]
+  } else {
+    set pair [lrange [lsort -real -decreasing -index 3 $buses] 0 1]
+  }
+  lassign $pair outer inner
+  lassign $outer outer_net outer_box outer_y0 outer_y1
+  lassign $inner inner_net inner_box inner_y0 inner_y1
+  if {$outer_net eq $inner_net} {
+    error "the $edge edge has two $outer_net buses"
+  }
+  set outer_swire [$outer_box getSWire]
+  set inner_swire [$inner_box getSWire]
+
+  # Feeds from the die edge to the far side of each bus
+  set feeds {}
+  foreach fraction {0.25 0.75} {
+    set quarter [expr {4.0 * round(($core_x0 + $fraction * $width) / 4.0)}]
+    set x_outer [expr {$quarter - $tap_offset}]
+    set x_inner [expr {$quarter + $tap_offset}]
+    if {$edge eq "south"} {
+      lappend feeds [list $outer_net $outer_swire $x_outer 0.0 $outer_y1]
+      lappend feeds [list $inner_net $inner_swire $x_inner 0.0 $inner_y1]
+    } else {
+      lappend feeds [list $outer_net $outer_swire $x_outer $outer_y0 $die_y1]
+      lappend feeds [list $inner_net $inner_swire $x_inner $inner_y0 $die_y1]
+    }
+  }
+
+  # Gaps in the outer bus, and its vias there
+  set gaps {}
+  foreach feed $feeds {
+    lassign $feed net swire x
+    if {$net eq $inner_net} {
+      lappend gaps [list [expr {$x - $tap_half - $spacing}] [expr {$x + $tap_half + $spacing}]]
+    }
+  }
+  set gaps [lsort -real -index 0 $gaps]
+  set doomed {}
+  foreach swire [[$block findNet $outer_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[$via getTopLayer] ne $tm2} continue
+      set x0 [dbu [$box xMin]]
+      set x1 [dbu [$box xMax]]
       set y0 [dbu [$box yMin]]
       set y1 [dbu [$box yMax]]
-      foreach fraction {0.25 0.75} {
-        set x [expr {$core_x0 + $fraction * $width}]
-        set x [expr {4.0 * round($x / 4.0)}]
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $tm2 [um [expr {$x - $tap}]] [um $y0] [um [expr {$x + $tap}]] [um $y1]
-        $pin setPlacementStatus FIRM
-        puts "Tap $name at [format %.2f $x] [format %.2f [expr {($y0 + $y1) / 2}]] on TopMetal2, [format %.2f $y0] to [format %.2f $y1]"
+      if {$y1 <= $outer_y0 || $y0 >= $outer_y1} continue
+      foreach gap $gaps {
+        if {$x1 > [lindex $gap 0] && $x0 < [lindex $gap 1]} {
+          lappend doomed $box
+          break
+        }
       }
     }
   }
-  if {[llength [$bterm getBPins]] != 4} {
-    error "$name has [llength [$bterm getBPins]] taps, not four"
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+  }
+  set removed [llength $doomed]
+  set x [dbu [$outer_box xMin]]
+  set x_end [dbu [$outer_box xMax]]
+  odb::dbSBox_destroy $outer_box
+  foreach gap $gaps {
+    odb::dbSBox_create $outer_swire $tm2 [um $x] [um $outer_y0] [um [lindex $gap 0]] [um $outer_y1] STRIPE
+    set x [lindex $gap 1]
+  }
+  odb::dbSBox_create $outer_swire $tm2 [um $x] [um $outer_y0] [um $x_end] [um $outer_y1] STRIPE
+  puts "The $edge $outer_net bus has [llength $gaps] gaps for the $inner_net feeds, $removed TopVia2 arrays removed"
+
+  foreach feed $feeds {
+    lassign $feed net swire x y0 y1
+    set x0 [expr {$x - $tap_half}]
+    set x1 [expr {$x + $tap_half}]
+    odb::dbSBox_create $swire $tm2 [um $x0] [um $y0] [um $x1] [um $y1] STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $pin $tm2 [um $x0] [um $y0] [um $x1] [um $y1]
+    $pin setPlacementStatus FIRM
+    puts "Tap $net on the $edge edge at x [format %.2f $x], TopMetal2 from y [format %.2f $y0] to [format %.2f $y1]"
+  }
+}
+
+foreach name {VDD VSS} {
+  set count [llength [[$block findBTerm $name] getBPins]]
+  if {$count != 4} {
+    error "$name has $count taps, not four"
   }
 }
 

@@ -10,7 +10,7 @@ import sys
 import signoff_config
 from collections import defaultdict
 
-CHECKS = ["outline", "macros", "halos", "pins", "scan", "layers"]
+CHECKS = ["outline", "macros", "halos", "pins", "taps", "scan", "layers"]
 
 WEST = re.compile(r"^(clk|rst_n|in_\w+|fb_\w+)(\[\d+\])?$")
 EAST = re.compile(r"^out_\w+\[\d+\]$")
@@ -66,6 +66,8 @@ class Design:
         self.pins = {}
         self.nets = {}
         self.specialnets = set()
+        self.special_shapes = defaultdict(list)
+        self.vias = {}
         self.routed_layers = defaultdict(set)
         self.rows = []
         self.blockages = []
@@ -83,11 +85,64 @@ class Design:
             site, x, y, count, _, step, _ = row.groups()
             self.rows.append((int(x) / self.units, int(y) / self.units, (int(x) + int(count) * int(step)) / self.units))
         self.parse_components(self.section(text, "COMPONENTS"))
+        self.parse_vias(self.section(text, "VIAS"))
         self.parse_pins(self.section(text, "PINS"))
         self.parse_nets(self.section(text, "NETS"), special=False)
         self.parse_nets(self.section(text, "SPECIALNETS"), special=True)
         for box in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", self.section(text, "BLOCKAGES")):
             self.blockages.append(tuple(int(v) / self.units for v in box.groups()))
+
+    def parse_vias(self, body):
+        """Each generated via's metal extents, by layer."""
+        for entry in body.split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+            if not match:
+                continue
+            name, rest = match.groups()
+            shapes = {}
+            for layer, *box in re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest):
+                shapes[layer] = tuple(int(v) / self.units for v in box)
+            rule = re.search(r"\+\s+CUTSIZE\s+(\d+)\s+(\d+).*?\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+).*?"
+                             r"\+\s+CUTSPACING\s+(\d+)\s+(\d+).*?\+\s+ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", rest, re.S)
+            if rule:
+                cut_x, cut_y, bottom, top, space_x, space_y, *enclosure = rule.groups()
+                rowcol = re.search(r"\+\s+ROWCOL\s+(\d+)\s+(\d+)", rest)
+                rows, cols = (int(rowcol[1]), int(rowcol[2])) if rowcol else (1, 1)
+                array_x = cols * int(cut_x) + (cols - 1) * int(space_x)
+                array_y = rows * int(cut_y) + (rows - 1) * int(space_y)
+                for layer, (enc_x, enc_y) in ((bottom, enclosure[0:2]), (top, enclosure[2:4])):
+                    half_x = (array_x / 2 + int(enc_x)) / self.units
+                    half_y = (array_y / 2 + int(enc_y)) / self.units
+                    shapes[layer] = (-half_x, -half_y, half_x, half_y)
+            elif not shapes:
+                raise SystemExit(f"via {name} has neither shapes nor a rule that this check reads")
+            self.vias[name] = shapes
+
+    def parse_special_wiring(self, net, text):
+        """Rectangles of a special net's wires and vias, by layer."""
+        for statement in re.split(r"\+\s+ROUTED\s+|\bNEW\s+", text)[1:]:
+            match = re.match(r"(\S+)\s+(\d+)(.*)", statement, re.S)
+            if not match:
+                raise SystemExit(f"special wiring of {net} not understood: {statement[:60]}")
+            layer, width, rest = match[1], int(match[2]) / self.units, match[3]
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", rest):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / self.units, last[1] if y == "*" else int(y) / self.units))
+            via = re.search(r"\)\s+(\w+)\s*$", rest.split("+ RECT")[0].split("+ POLYGON")[0].strip())
+            if via and via[1] in self.vias:
+                x, y = points[-1]
+                for via_layer, (x0, y0, x1, y1) in self.vias[via[1]].items():
+                    self.special_shapes[via_layer].append((net, x + x0, y + y0, x + x1, y + y1))
+            for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                if ya == yb:
+                    self.special_shapes[layer].append((net, min(xa, xb), ya - width / 2, max(xa, xb), ya + width / 2))
+                elif xa == xb:
+                    self.special_shapes[layer].append((net, xa - width / 2, min(ya, yb), xa + width / 2, max(ya, yb)))
+                else:
+                    raise SystemExit(f"special wiring of {net} has a diagonal segment on {layer}")
+        for layer, *box in re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+            self.special_shapes[layer].append((net, *(int(v) / self.units for v in box)))
 
     @staticmethod
     def section(text, name):
@@ -131,6 +186,7 @@ class Design:
             name, rest = match.groups()
             if special:
                 self.specialnets.add(name)
+                self.parse_special_wiring(name, rest)
                 continue
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)", rest.split("+ ROUTED")[0].split("+ USE")[0])
             self.nets[name] = connections
@@ -184,11 +240,12 @@ def plain(name):
 def check_outline(design, config, sizes, report, core):
     x0, y0, x1, y1 = core
     width, height = x1 - x0, y1 - y0
-    aspect = width / height
-    target = float(config["CORE_ASPECT"])
-    report.note("outline", f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-    if abs(aspect - target) > 0.01 * target:
-        report.fail("outline", f"aspect {aspect:.3f}, the plan is {target}")
+    die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    aspect = die_width / die_height
+    target = float(config["DIE_ASPECT"])
+    report.note("outline", f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.4f}, core {width:.2f} x {height:.2f} um")
+    if abs(aspect - target) > 0.001 * target:
+        report.fail("outline", f"die aspect {aspect:.4f}, the plan is {target}")
     cells = macros = 0.0
     for master, location in design.components.values():
         if master not in sizes:
@@ -202,8 +259,12 @@ def check_outline(design, config, sizes, report, core):
     utilization = (cells + macros) / (width * height)
     limit = float(config["CORE_UTILIZATION"])
     report.note("outline", f"utilization {100 * utilization:.1f} % (cells {cells:.0f} um2, macros {macros:.0f} um2)")
-    if utilization > limit + 0.01:
+    tolerance = float(config["UTILIZATION_TOLERANCE"])
+    if utilization > limit + tolerance:
         report.fail("outline", f"utilization {100 * utilization:.1f} % is above the plan's {100 * limit:.0f} %")
+    if config.get("FINAL") and utilization < limit - tolerance:
+        report.fail("outline", f"utilization {100 * utilization:.2f} % of the final layout is more than "
+                    f"{100 * tolerance:.1f} points below the plan's {100 * limit:.0f} %")
 
 
 def check_macros(design, config, sizes, report, core):
@@ -292,16 +353,47 @@ def pin_side(shapes, die):
     return sides
 
 
-def check_taps(design, sources, report):
+def check_sources(design, sources, report):
     """The sign-off configuration feeds each rail at exactly its taps."""
     for net in ("VDD", "VSS"):
-        taps = sorted(((x0 + x1) / 2, (y0 + y1) / 2) for pin in design.pins.values() if pin["net"] == net
-                      for layer, x0, y0, x1, y1 in pin["shapes"] if layer == "TopMetal2")
-        listed = sorted((x, y) for layer, x, y in sources.get(net, []) if layer == "TopMetal2")
+        taps = [box for pin in design.pins.values() if pin["net"] == net
+                for layer, *box in pin["shapes"] if layer == "TopMetal2"]
+        listed = [(x, y) for layer, x, y in sources.get(net, []) if layer == "TopMetal2"]
+        if len(listed) != len(taps) or any(sum(x0 <= x <= x1 and y0 <= y <= y1 for x, y in listed) != 1
+                                           for x0, y0, x1, y1 in taps):
+            report.fail("pins", f"the sign-off sources of {net} {listed} are not one in each of its taps")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 0.001 and b[0] < a[2] - 0.001 and a[1] < b[3] - 0.001 and b[1] < a[3] - 0.001
+
+
+def check_taps(design, config, sizes, report, core):
+    """Every tap is a TopMetal2 pin on the die edge with a free approach."""
+    die_x0, die_y0, die_x1, die_y1 = design.die
+    shapes = design.special_shapes.get("TopMetal2", [])
+    count = 0
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        net = pin["net"]
+        taps = [box for layer, *box in pin["shapes"] if layer == "TopMetal2"]
         if len(taps) != 4:
-            report.fail("pins", f"{net} has {len(taps)} TopMetal2 taps, the plan has four")
-        if len(listed) != len(taps) or any(abs(a - c) > 0.01 or abs(b - d) > 0.01 for (a, b), (c, d) in zip(taps, listed)):
-            report.fail("pins", f"the sign-off sources of {net} {listed} are not its taps {taps}")
+            report.fail("taps", f"{net} has {len(taps)} TopMetal2 taps, the plan has four")
+        for x0, y0, x1, y1 in taps:
+            count += 1
+            where = f"{net} tap at {(x0 + x1) / 2:.1f} {(y0 + y1) / 2:.1f}"
+            south, north = y0 - die_y0, die_y1 - y1
+            edge = "south" if south <= north else "north"
+            if min(south, north) > 0.001:
+                report.fail("taps", f"{where} does not touch the die edge ({min(south, north):.2f} um from the {edge} edge)")
+            corridor = (x0, die_y0, x1, y1) if edge == "south" else (x0, y0, x1, die_y1)
+            crossed = sorted({other for other, *box in shapes if other != net and overlaps(corridor, box)})
+            if crossed:
+                report.fail("taps", f"{where}: the straight TopMetal2 path to the {edge} edge crosses {', '.join(crossed)}")
+            if not any(other == net and overlaps((x0, y0, x1, y1), box) for other, *box in shapes):
+                report.fail("taps", f"{where} is joined to no TopMetal2 wire of {net}")
+    report.note("taps", f"{count} supply taps, {len(shapes)} TopMetal2 supply shapes")
 
 
 def check_pins(design, config, sizes, report, core):
@@ -319,9 +411,9 @@ def check_pins(design, config, sizes, report, core):
                 x = (x0 + x1) / 2 - core[0]
                 y = (y0 + y1) / 2
                 quarter = min(abs(x - f * (core[2] - core[0])) for f in (0.25, 0.75))
-                edge = min(abs(y - core[1]), abs(core[3] - y))
-                if layer != "TopMetal2" or quarter > 5.0 or edge > 60.0:
-                    report.fail("pins", f"supply tap {name} on {layer} at {x0:.1f} {y0:.1f} is not at a quarter of the width on the north or south edge")
+                edge = min(abs(y - die[1]), abs(die[3] - y))
+                if layer != "TopMetal2" or quarter > 30.0 or edge > 60.0:
+                    report.fail("pins", f"supply tap {name} on {layer} at {x0:.1f} {y0:.1f} is not beside a quarter of the width on the north or south edge")
             continue
         sides = pin_side(pin["shapes"], die)
         want = "west" if WEST.match(name) else "east" if EAST.match(name) else "south" if SOUTH.match(name) else None
@@ -345,7 +437,7 @@ def check_pins(design, config, sizes, report, core):
             if south_half != (y < middle_y):
                 report.fail("pins", f"{name} (lane {lane_number}) lies in the wrong half of the east edge")
     if config.get("SIGNOFF_SOURCES") is not None:
-        check_taps(design, config["SIGNOFF_SOURCES"], report)
+        check_sources(design, config["SIGNOFF_SOURCES"], report)
     report.note("pins", f"{len(design.pins)} pins checked")
 
 
@@ -449,9 +541,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--signoff", help="sign-off configuration whose power sources must be the taps")
+    parser.add_argument("--final", action="store_true", help="hold utilization to the target from below as well")
     options = parser.parse_args()
 
     config = read_config(options.config)
+    if options.final:
+        config["FINAL"] = "1"
     if options.signoff:
         config["SIGNOFF_SOURCES"] = signoff_config.load(options.signoff).get("power", {}).get("sources", {})
     kit = config["KIT_DIR"]

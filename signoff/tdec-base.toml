@@ -107,14 +107,15 @@ reason = "the fail bits are held while done is high and are captured only under 
 # Power
 # ----------------------------------------------------------------------------
 
-# The four TopMetal2 taps of each rail, two on the bus along each of the
-# north and south edges, at a quarter and three quarters of the core width
+# The four TopMetal2 taps of each rail, two on the north and two on the
+# south edge, each fed where the chip wire lands on it, halfway between the
+# die edge and the core
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 744.0, 16.34], ["TopMetal2", 2216.0, 16.34],
-               ["TopMetal2", 744.0, 1828.42], ["TopMetal2", 2216.0, 1828.42]]
-sources.VSS = [["TopMetal2", 744.0, 31.34], ["TopMetal2", 2216.0, 31.34],
-               ["TopMetal2", 744.0, 1843.42], ["TopMetal2", 2216.0, 1843.42]]
+sources.VDD = [["TopMetal2", 720.0, 5.67], ["TopMetal2", 2176.0, 5.67],
+               ["TopMetal2", 760.0, 1827.63], ["TopMetal2", 2216.0, 1827.63]]
+sources.VSS = [["TopMetal2", 760.0, 5.67], ["TopMetal2", 2216.0, 5.67],
+               ["TopMetal2", 720.0, 1827.63], ["TopMetal2", 2176.0, 1827.63]]
 
 
 # ----------------------------------------------------------------------------
