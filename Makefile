@@ -25,7 +25,7 @@ export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
 .PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff \
-        check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-placed-case macro-pins early ci-flow clean FORCE
+        check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-placed-case macro-pins path-tables early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-timing check-floorplan
@@ -166,6 +166,20 @@ check-placed-case: $(BUILD)/5_scan.odb
 macro-pins: $(BUILD)/4_gplace.odb
 	@mkdir -p $(BUILD)/reports
 	REPORT_DB=$< $(OPENROAD) scripts/macro_pin_report.tcl 2>&1 | tee $(BUILD)/reports/macro_pins.txt
+
+# Ten worst setup paths at the slow corner and hold paths at the fast
+# corner of a sign-off run, as tables for the run record
+PATHS_SIGNOFF ?= build/signoff
+PATHS_MODE    ?= func
+
+path-tables:
+	@mkdir -p $(BUILD)/reports
+	REPORT_RUN=$(PATHS_SIGNOFF)/timing/$(PATHS_MODE)/slow_1p08V_125C REPORT_SIDE=max REPORT_COUNT=10 \
+	  $(OPENROAD) scripts/report_paths.tcl > $(BUILD)/reports/paths_setup_slow.rpt
+	REPORT_RUN=$(PATHS_SIGNOFF)/timing/$(PATHS_MODE)/fast_1p32V_m40C REPORT_SIDE=min REPORT_COUNT=10 \
+	  $(OPENROAD) scripts/report_paths.tcl > $(BUILD)/reports/paths_hold_fast.rpt
+	$(PYTHON) scripts/path_table.py $(BUILD)/reports/paths_setup_slow.rpt | tee $(BUILD)/reports/paths_setup_slow.txt
+	$(PYTHON) scripts/path_table.py $(BUILD)/reports/paths_hold_fast.rpt | tee $(BUILD)/reports/paths_hold_fast.txt
 
 EARLY_DB ?= $(BUILD)/6_dplace.odb
 EARLY_OUT ?= build/flow-early

@@ -57,6 +57,6 @@ for report in args.reports:
 if not paths:
     raise SystemExit("no paths found")
 paths.sort()
-print(f"{'Slack':>8}  {'Levels':>6}  {'Wire':>6}  {'Data':>7}  Start -> End")
+print(f"{'Slack':>8}  {'Levels':>6}  {'Net':>6}  {'Data':>7}  Start -> End")
 for slack, start, end, levels, wire, total in paths[:args.count]:
     print(f"{slack:8.3f}  {levels:6d}  {wire:5.1f}%  {total:7.3f}  {start} -> {end}")
