@@ -12,6 +12,62 @@ set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
+# Macro input diodes
+# ----------------------------------------------------------------------------
+
+# The macros' LEFs carry no antenna gate area, so the router's repair and
+# sign-off never see the gates behind their inputs, and the kit's stricter
+# deck found 38 of them over the ratio on run route-6, on nets with no diode
+# of their own. Every macro input that a logic cell drives gets a diode in
+# the row of its pin, just outside the pin-edge halo. Tie nets are a few
+# microns long and get none. The diodes go in ahead of the repair, which
+# must see their load: added after it, they left the BIST write data's
+# buffer tree 1.30 ns short (run route-7).
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diode_width [dbu [$diode_master getWidth]]
+set pin_halo $::env(HALO_PIN_EDGE)
+set core_y0 [dbu [[$block getCoreArea] yMin]]
+set row_height 3.78
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set x0 [dbu [$box xMin]]
+  set x1 [dbu [$box xMax]]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [dbu [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [dbu [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {abs($pin_x - $x1) < abs($pin_x - $x0)} {
+      set x [expr {$x1 + $pin_halo}]
+    } else {
+      set x [expr {$x0 - $pin_halo - $diode_width}]
+    }
+    set x [expr {0.48 * round($x / 0.48)}]
+    set y [expr {$core_y0 + $row_height * floor(($pin_y - $core_y0) / $row_height)}]
+    set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+    $diode setOrient [dict get $row_orient [um $y]]
+    $diode setLocation [um $x] [um $y]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+puts "Macro inputs: $diodes diodes beside their pins"
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -56,58 +112,6 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-
-# ----------------------------------------------------------------------------
-# Macro input diodes
-# ----------------------------------------------------------------------------
-
-# The macros' LEFs carry no antenna gate area, so the router's repair and
-# sign-off never see the gates behind their inputs, and the kit's stricter
-# deck found 38 of them over the ratio on run route-6, on nets with no diode
-# of their own. Every macro input that a logic cell drives gets a diode in
-# the row of its pin, just outside the pin-edge halo. Tie nets are a few
-# microns long and get none.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-set diode_width [dbu [$diode_master getWidth]]
-set pin_halo $::env(HALO_PIN_EDGE)
-set core_y0 [dbu [[$block getCoreArea] yMin]]
-set row_height 3.78
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
-set diodes 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
-  set x0 [dbu [$box xMin]]
-  set x1 [dbu [$box xMax]]
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-    set pin_box [$iterm getBBox]
-    set pin_x [dbu [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set pin_y [dbu [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    if {abs($pin_x - $x1) < abs($pin_x - $x0)} {
-      set x [expr {$x1 + $pin_halo}]
-    } else {
-      set x [expr {$x0 - $pin_halo - $diode_width}]
-    }
-    set x [expr {0.48 * round($x / 0.48)}]
-    set y [expr {$core_y0 + $row_height * floor(($pin_y - $core_y0) / $row_height)}]
-    set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
-    $diode setOrient [dict get $row_orient [um $y]]
-    $diode setLocation [um $x] [um $y]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-  }
-}
-global_connect
-puts "Macro inputs: $diodes diodes beside their pins"
 
 detailed_placement
 check_placement
