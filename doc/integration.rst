@@ -9,53 +9,146 @@ the west edge and the Reed-Solomon decoders on the east edge. The clock and
 reset pins are on the west edge, the test pins on the south edge, and the
 north edge holds only supply taps.
 
+The figures in these notes come from the final database of run route-6 and
+its sign-off run 6 unless a section names another source. The power grid
+is being changed so that every supply tap reaches the die edge, and the
+tap positions and currents of section 5 will change with it.
+
 1 Views
 =======
 
 The views are made from the final database by ``make views``, which first
-brings the flow up to that database where it is out of date. They are
-written to ``build/tdec/views/`` beside the final netlist and GDS, and none
-of them is committed. The netlist comes from the final stage and the GDS
-from ``make gds``. ``make views`` lists both and fails when either is
-missing. The views are given in the following table.
+brings the flow up to that database where it is out of date. The target
+takes the sign-off out folder of the same database as ``VIEWS_SIGNOFF``
+(``build/signoff/tdec`` unless given), and it fails when that folder is
+missing or judged another database or GDS. Every view is written to
+``views/`` in the build folder, and none of them is committed. The views
+are given in the following table.
 
-==========================  ==========================  ================================================
-View                        File under ``build/tdec/``  Content
-==========================  ==========================  ================================================
-LEF abstract                ``views/tdec.lef``          Outline, signal pins, ``VDD`` and ``VSS`` taps,
-                                                        an obstruction on every occupied layer
-Liberty model, slow corner  ``views/tdec_slow.lib``     Cells and macros at 1.08 V and 125 C
-Liberty model, fast corner  ``views/tdec_fast.lib``     Cells at 1.32 V and -40 C, macros at 1.32 V
-                                                        and -55 C
-Parasitics                  ``views/tdec.spef``         Extraction of the final database
-Netlist                     ``10_final.v``              Scan-inserted netlist without fill cells
-GDS                         ``10_final.gds``            Layout with the kit's cell and macro layouts
-==========================  ==========================  ================================================
+=====================  ==============================================  ============================
+File                   Content                                         Made by
+=====================  ==============================================  ============================
+``tdec.gds``           Layout with the kit's cell and macro layouts,   copy of ``10_final.gds``
+                       without metal fill
+``tdec.v``             Scan-inserted netlist without fill cells        copy of ``10_final.v``
+``tdec.lef``           Abstract with outline, signal pins, supply      ``flow/views_lef.tcl``
+                       taps and obstructions
+``tdec_slow.lib``      Timing model at the slow corner                 ``flow/views_liberty.tcl``
+``tdec_fast.lib``      Timing model at the fast corner                 ``flow/views_liberty.tcl``
+``tdec_slow.spef``     Parasitics at the slow corner                   ``flow/views_spef.tcl``
+``tdec_typ.spef``      Parasitics at the typical corner                ``flow/views_spef.tcl``
+``tdec_fast.spef``     Parasitics at the fast corner                   ``flow/views_spef.tcl``
+``tdec_func.sdc``      Constraints of the functional mode              ``flow/sdc/views/func.sdc``
+``tdec_shift.sdc``     Constraints of scan shift                       ``flow/sdc/views/shift.sdc``
+``tdec_capture.sdc``   Constraints of scan capture                     ``flow/sdc/views/capture.sdc``
+``tdec_bist.sdc``      Constraints of the memory BIST                  ``flow/sdc/views/bist.sdc``
+``tdec_pins.tsv``      Every signal pin with direction, edge, layer,   ``scripts/pin_order.py``
+                       position and clock
+``tdec_ir.rpt``        Static drop per rail and current per tap        ``scripts/views_power.py``
+``tdec_ir.png``        Drop map of both rails                          ``scripts/views_power.py``
+``tdec_em.rpt``        Current density per layer and via layer         ``scripts/views_power.py``
+``MANIFEST.sha256``    SHA-256 checksum of every other file            ``scripts/views_manifest.py``
+=====================  ==============================================  ============================
+
+The manifest is written last, and the target fails when a view is missing
+or empty or the folder holds a file that is not a view. Each check of the
+target has a case that must fail (``make views-cases``).
+
+The timing views follow the corners of the sign-off timing, as given in
+the following table. Wire capacitance is the extraction with the flow's
+rules, scaled as sign-off scales it.
+
+======  ===================  ===============  =================  ==============
+Corner  Sign-off corner      Cells            Macros             Capacitance
+======  ===================  ===============  =================  ==============
+slow    ``slow_1p08V_125C``  1.08 V, 125 C    1.08 V, 125 C      1.12 x nominal
+typ     ``typ_1p20V_25C``    SPEF only        SPEF only          nominal
+fast    ``fast_1p32V_m40C``  1.32 V, -40 C    1.32 V, -55 C      0.88 x nominal
+======  ===================  ===============  =================  ==============
+
+1.1 Netlist
+-----------
 
 In the final netlist a register is named after its output net as the flat
 RTL names it, followed by its type (``sync_error[0]$_DFFE_PN0P_``), so that
 a register which drives a port of its module takes the name of the net in
 the module above. The stages before the final one keep the name inside the
 register's own unit (``u_iw_writer.sync_error[0]$_DFFE_PN0P_``), and
-``build/tdec/register_names.txt`` lists each renamed register. The
-synthesized netlist that is compared with the final one,
+``register_names.txt`` in the build folder lists each renamed register.
+The synthesized netlist that is compared with the final one,
 ``1_synth_named.v``, carries the final names.
 
-Before the abstract is written, the signal pins and supply taps of the
-final DEF are held to the pin plan by the floorplan check, and the target
-stops on any pin or tap that is off the plan.
-The abstract obstructs the whole block on each layer that holds a shape.
-The grid and the wiring occupy every layer from Metal1 to TopMetal2, so no
-chip wiring may cross the block.
+1.2 Abstract
+------------
+
+The abstract obstructs each layer where the layout has shapes. On Metal1
+to Metal5, the signal layers, the shapes are merged across gaps of up to
+twenty routing tracks, which no chip wire could use. TopMetal1 and
+TopMetal2 carry only the grid, and they are obstructed by their exact
+shapes, so the gaps between straps stay open.
+
+Every pin then gets an approach, which is the pin extended to its nearest
+die edge and widened by the layer's minimum spacing on each side. The
+approach is cut out of every obstruction on the pin's layer, so that a
+chip wire can come in from outside the die on that layer. The abstract is
+written to the work folder and copied into ``views/`` only when every pin,
+the supply taps included, touches the die edge and no shape of another net
+lies in its approach. The taps are found by query, as the pins of the
+block's supply terminals, and each rail must have two taps on the south
+and two on the north edge.
+
+The final database of run route-6 fails this check with 12 findings, so
+no abstract of it is delivered. All 147 signal pins pass. The eight taps
+lie on the edge buses inside the die, 11.34 um from the edge for the outer
+bus (``VDD`` south, ``VSS`` north) and 26.34 um for the inner bus
+(``VSS`` south, ``VDD`` north). The approach of each inner-bus tap crosses
+the other rail's outer bus on TopMetal2 (``VSS`` tap at 734.00 to
+754.00 um: the approach from the south edge crosses ``VDD`` at y 11.34 to
+21.34 um). Such a tap cannot be reached from outside the block.
+
+The new grid feeds every tap from the die edge, with a gap in the outer
+bus where the inner rail's feed passes. On a global-routed database with
+that grid (stage ``8_groute``, not yet a numbered run) the check passes
+for all eight taps and all 147 signal pins. The south ``VDD`` bus there
+ends 5 um either side of each ``VSS`` feed, and its obstruction leaves
+that gap open. The failing case (``tests/cases/views_tap_behind_bus.def``)
+holds both kinds of tap. Its north taps reach the edge through such gaps
+and pass, and its south ``VSS`` taps lie behind the ``VDD`` bus and fail.
+
+The share of the die that each layer's obstruction covers in the abstract
+of run route-6, as written to the work folder, is given in the following
+table. TopMetal2 is given before the tap approaches were cut, because the
+cut through the ``VDD`` bus at the inner taps does not match that layout.
+
+==========  ==============  =====================================
+Layer       Die covered     Shapes
+==========  ==============  =====================================
+Metal1      97.5 %          rails, cell pins, macro obstructions
+Metal2      85.9 %          signal wires, macro obstructions
+Metal3      83.5 %          signal wires, macro obstructions
+Metal4      81.9 %          signal wires, macro obstructions
+Metal5      59.2 %          signal wires, macro supply stripes
+TopMetal1   11.3 %          straps, 2.2 um, 16.8 um apart
+TopMetal2   7.4 %           straps, 2.2 um, 75.6 um pitch, buses
+==========  ==============  =====================================
+
+1.3 Timing Models
+-----------------
 
 Each Liberty model is written in an OpenROAD session that loads only the
-libraries of its corner and the one SPEF. With both corners loaded, the
-fast model took the clock-to-output of the slow corner, which would hide a
-hold miss at the chip level. The models are made in the functional mode
-(``test_mode`` and ``scan_en`` at 0, the BIST idle). Their inputs have no
-driving cell, so every arc counts from the block pin, and the chip applies
-its own drivers, loads, derates and uncertainty. Each model holds the
-following arcs:
+libraries of its corner and that corner's SPEF. With both corners loaded,
+the fast model took the clock-to-output of the slow corner, which would
+hide a hold miss at the chip level. The session fails when its constraints
+read with a warning or a driven net with a load lacks parasitics. On
+run route-6 the 757 drivers without parasitics were the clock tree's
+dummy loads and the reserved input ``in_data[30]``, none of which drives a
+load.
+
+The models are made in the functional mode (``test_mode`` and ``scan_en``
+at 0, the BIST idle) with ``flow/sdc/views/model.sdc``. Their inputs have
+no driving cell, so every arc counts from the block pin, and the chip
+applies its own drivers, loads, derates and uncertainty. Each model holds
+the following arcs:
 
 - setup and hold of every synchronous input against ``clk`` or ``tck``,
 - clock-to-output of every synchronous output as a table over its load,
@@ -65,55 +158,106 @@ following arcs:
 ``rst_n`` and ``trst_n`` have no arcs, because they are asynchronous.
 ``in_data[30]`` is reserved and loads nothing, and ``fb_data[21]`` is tied
 low because lane 0 carries only channels 0 and 1, so neither has an arc.
-``VDD`` and ``VSS`` appear in the models as pins without arcs. Every timing
-figure of the block comes from the final run and stands in these models.
-The budgets that the chip must meet at the ports are those of the
-Procyon-TDEC Interface, section 1.2.
+``VDD`` and ``VSS`` appear in the models as pins without arcs. The budgets
+that the chip must meet at the ports are given in section 4.
+
+1.4 Constraints
+---------------
+
+Each mode's SDC reads on its own, with no file of the flow or of the
+sign-off command. It sets the clocks with their uncertainty and the 5 %
+derates, the case values of the mode, the drivers and loads of the ports,
+the port budgets and the exceptions, each exception with its reason
+written above it. The values are those of ``flow/sdc/*.sdc`` and of the
+sign-off limits.
+
+The port budgets count from the clock at a reference register, as in
+sign-off, where they count from the mean clock arrival at the registers.
+The SDC names as reference the register that sign-off took as nearest the
+mean at the slow corner of run route-6, which is
+``u_iw_writer.g_buffer[4].half_row[3]$_DFFE_PP_`` for ``clk`` and
+``u_tap_controller.data_shift[24]$_DFFE_PP_`` for ``tck``. Another layout
+has its own, and the file must then be changed.
+
+``make views`` reads each file in an OpenSTA session on the final netlist
+with the slow-corner libraries and fails on any line that the reading or
+``check_setup`` prints, such as a name that matches nothing or an
+unconstrained endpoint. It then writes the constraints back and compares
+them, statement by statement, with those that the sign-off run timed at
+the slow corner of the mode (``timing/MODE/slow_1p08V_125C/effective.sdc``
+in its out folder). On run route-6 all four modes read without a line of
+warning and match sign-off run 6 in every statement (467 in func, capture
+and bist, 451 in shift).
+
+1.5 Parasitics and Reports
+--------------------------
+
+The three SPEF files come from one extraction with the flow's rules, which
+is written as it is for the typical corner and scaled by 1.12 and 0.88 in
+capacitance for the slow and fast corners. ``make views`` fails when a
+file's wire capacitance differs by more than 0.1 % from the figure that
+the sign-off run gives for that corner. On run route-6 the slow, typical
+and fast files hold 1137.53, 1015.65 and 893.77 pF, as sign-off run 6
+does.
+
+The IR-drop and current-density reports and the drop map are described in
+section 5.
 
 2 Pin Order
 ===========
 
 Every signal pin lies on the die edge at a pitch of 3.36 um. The pins are
 1.0 x 0.3 um on Metal3 on the west and east edges and 0.3 x 1.0 um on
-Metal2 on the south edge. The order is given in the following table, from
-south to north on the west and east edges and from west to east on the
-south edge. A position is the pin centre in um from the block's lower-left
-corner (y on the west and east edges, x on the south edge), as read from
-the abstract of the global-routed database.
+Metal2 on the south edge. ``make views`` fails when the table below
+differs from the final DEF, and ``tdec_pins.tsv`` lists every pin.
 
-=====  ==================================================  ====================
-Edge   Pins in order                                       Positions (um)
-=====  ==================================================  ====================
-West   ``fb_data[0]`` to ``fb_data[22]``                   789.60 to 863.52
-West   ``fb_valid[0]``                                     866.88
-West   ``in_ready``                                        870.24
-West   ``in_valid``                                        873.60
-West   ``in_data[0]`` to ``in_data[15]``                   876.96 to 927.36
-West   ``clk``                                             930.72
-West   ``rst_n``                                           934.08
-West   ``in_data[16]`` to ``in_data[31]``                  937.44 to 987.84
-West   ``fb_valid[1]``                                     991.20
-West   ``fb_data[23]`` to ``fb_data[45]``                  994.56 to 1068.48
-East   ``out_valid[0]``, ``out_first[0]``,                 863.52 to 893.76
-       ``out_data[0]`` to ``out_data[7]``
-East   ``out_valid[1]``, ``out_first[1]``,                 897.12 to 927.36
-       ``out_data[8]`` to ``out_data[15]``
-East   ``out_valid[2]``, ``out_first[2]``,                 930.72 to 960.96
-       ``out_data[16]`` to ``out_data[23]``
-East   ``out_valid[3]``, ``out_first[3]``,                 964.32 to 994.56
-       ``out_data[24]`` to ``out_data[31]``
-South  ``scan_in[0]`` to ``scan_in[7]``                    1444.80 to 1468.32
-South  ``scan_en``, ``test_mode``, ``trst_n``, ``tck``,    1471.68 to 1491.84
-       ``tms``, ``tdi``, ``tdo``
-South  ``scan_out[0]`` to ``scan_out[7]``                  1495.20 to 1518.72
-=====  ==================================================  ====================
+.. pin-order begin: generated by scripts/pin_order.py, do not edit
 
-Each group takes consecutive positions. Byte lanes 0 and 1 lie in the
-south half of the east edge, below the middle at 929.88 um. The final
-abstract is the reference for every position.
+The following table is generated by ``scripts/pin_order.py`` from the
+final DEF. Pins run from south to north on the west and east edges and
+from west to east on the south edge, and a position is the pin centre
+along its edge in um from the block's lower-left corner.
 
-3 Clock and Reset Connection
-============================
+=====  ====================================  =========  ======  ==================  =========
+Edge   Pins in order                         Direction  Layer   Positions (um)      Clock
+=====  ====================================  =========  ======  ==================  =========
+West   ``fb_data[0]`` to ``fb_data[22]``     output     Metal3  789.60 to 863.52    clk
+West   ``fb_valid[0]``                       output     Metal3  866.88              clk
+West   ``in_ready``                          output     Metal3  870.24              clk
+West   ``in_valid``                          input      Metal3  873.60              clk
+West   ``in_data[0]`` to ``in_data[15]``     input      Metal3  876.96 to 927.36    clk
+West   ``clk``                               input      Metal3  930.72              clock clk
+West   ``rst_n``                             input      Metal3  934.08              async
+West   ``in_data[16]`` to ``in_data[31]``    input      Metal3  937.44 to 987.84    clk
+West   ``fb_valid[1]``                       output     Metal3  991.20              clk
+West   ``fb_data[23]`` to ``fb_data[45]``    output     Metal3  994.56 to 1068.48   clk
+East   ``out_valid[0]``                      output     Metal3  863.52              clk
+East   ``out_first[0]``                      output     Metal3  866.88              clk
+East   ``out_data[0]`` to ``out_data[7]``    output     Metal3  870.24 to 893.76    clk
+East   ``out_valid[1]``                      output     Metal3  897.12              clk
+East   ``out_first[1]``                      output     Metal3  900.48              clk
+East   ``out_data[8]`` to ``out_data[15]``   output     Metal3  903.84 to 927.36    clk
+East   ``out_valid[2]``                      output     Metal3  930.72              clk
+East   ``out_first[2]``                      output     Metal3  934.08              clk
+East   ``out_data[16]`` to ``out_data[23]``  output     Metal3  937.44 to 960.96    clk
+East   ``out_valid[3]``                      output     Metal3  964.32              clk
+East   ``out_first[3]``                      output     Metal3  967.68              clk
+East   ``out_data[24]`` to ``out_data[31]``  output     Metal3  971.04 to 994.56    clk
+South  ``scan_in[0]`` to ``scan_in[7]``      input      Metal2  1444.80 to 1468.32  clk
+South  ``scan_en``                           input      Metal2  1471.68             clk
+South  ``test_mode``                         input      Metal2  1475.04             clk
+South  ``trst_n``                            input      Metal2  1478.40             async
+South  ``tck``                               input      Metal2  1481.76             clock tck
+South  ``tms``                               input      Metal2  1485.12             tck
+South  ``tdi``                               input      Metal2  1488.48             tck
+South  ``tdo``                               output     Metal2  1491.84             tck fall
+South  ``scan_out[0]`` to ``scan_out[7]``    output     Metal2  1495.20 to 1518.72  clk
+=====  ====================================  =========  ======  ==================  =========
+
+.. pin-order end
+
+3 Clocks and Resets
+===================
 
 The clock and reset pins are connected as given in the following table.
 
@@ -128,60 +272,147 @@ Pin         Edge   Connection
 
 ``clk`` drives a single load, the root buffer ``clock_root``
 (``sg13g2_buf_16``), which is placed about 20 um inside the core at the
-pin's height and drives the trunk to the root of the block's tree. The port net
-and the trunk are drawn at twice the minimum width and spacing. The pin
-capacitance is given in the Liberty models. The insertion delay from the
-pin to the registers and macros is a figure of the final run (see the run
-records), and the models hold it as the minimum and maximum clock tree
-paths of ``clk``. The setup, hold and clock-to-output arcs of the models
-count from the pin, so the chip balances the neighbors' registers against
-them.
+pin's height and drives the trunk to the root of the block's tree. The
+port net and the trunk are drawn at twice the minimum width and spacing.
+The pin capacitance is 22.5 fF in the slow model and 24.2 fF in the fast
+one. The insertion delay from the pin is given in the following table as
+the models of run route-6 hold it, without derates. The minimum is at the
+macros' clock pins, which the tree reaches ahead of the registers.
+
+======  ===========================  ===========================
+Corner  Minimum insertion delay      Maximum insertion delay
+======  ===========================  ===========================
+slow    1.55 ns                      2.88 ns
+fast    0.70 ns                      1.28 ns
+======  ===========================  ===========================
+
+The setup, hold and clock-to-output arcs of the models count from the pin,
+so the chip balances the neighbours' registers against them. Sign-off run
+6 gives a mean clock latency of 2.68 ns at the registers (figure
+``clock_latency_ns``), and the registers on port paths lie within 0.21 ns
+of that mean (``port_skew_ns``).
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``,
 a two-stage synchronizer on ``clk``. It can therefore come from any source
 without timing to ``clk``, but ``clk`` must run for the release to take
-effect. The reset sequence and the rise of ``in_ready`` after release are
-given in the Procyon-TDEC Interface, section 9.1. When ``test_mode`` is
-high, ``rst_n`` reaches the registers directly (section 5).
+effect. The ``clk`` domain stays in reset until the second rising edge of
+``clk`` that finds ``rst_n`` high, and ``in_ready`` rises at the third
+(Procyon-TDEC Interface, section 9.1). When ``test_mode`` is high,
+``rst_n`` reaches the registers directly (section 6).
 
 ``tck`` clocks only the TAP, and the crossings between ``tck`` and ``clk``
 are synchronized inside the block. ``trst_n`` puts the TAP into
 Test-Logic-Reset without affecting the ``clk`` domain, and it may be
 released with the timing of ``tms`` (Procyon-TDEC Interface, section 9.2).
 
-4 Power Connection
+4 Port Timing
+=============
+
+Every budget counts from the clock edge at the reference register of
+section 1.4. An input delay is the latest arrival at the pin after that
+edge, and an output delay is the time that the receiving side needs
+before the next edge. The minimum delay is 0 ns on every port, so each
+neighbour must hold its data until the clock edge at the reference
+register. Every input is driven by ``sg13g2_buf_4`` and every output is
+loaded with 20 fF. The budgets that each neighbour must meet are given in
+the following table.
+
+===============  ====================================  ===============  =========================================
+Neighbour        Ports                                 Budget           The neighbour must
+===============  ====================================  ===============  =========================================
+Equalizer        ``in_valid``, ``in_data``             2.9 ns input     present the word at the pin within 2.9 ns
+(west)                                                                  of the edge
+Equalizer        ``in_ready``                          2.9 ns output    capture it with at most 2.9 ns of wire
+(west)                                                                  and setup
+Equalizer        ``fb_valid``, ``fb_data``             3.3 ns output    capture it with at most 3.3 ns of wire
+(west)                                                                  and setup
+Reed-Solomon     ``out_valid``, ``out_first``,         2.9 ns output    capture it with at most 2.9 ns of wire
+(east)           ``out_data``                                           and setup
+Tester (south)   ``test_mode``, ``scan_en``,           half the clk     drive them within half the period of
+                 ``scan_in``                           period           the mode's ``clk``
+Tester (south)   ``scan_out``                          half the clk     capture them with at most half the
+                                                       period           period
+TAP (south)      ``tms``, ``tdi``                      20 ns input      present them at the pin within 20 ns of
+                                                                        the rising edge of ``tck``
+TAP (south)      ``tdo``                               20 ns output     sample it on the rising edge of ``tck``,
+                                                       against the      half a period after the block launches
+                                                       falling edge     it
+===============  ====================================  ===============  =========================================
+
+The neighbours' budgets hold at speed. In scan shift, with ``clk`` at
+40 ns, every ``clk`` port gets half the period, 20 ns. Half the period is
+3.65 ns in the other modes. ``rst_n`` and ``trst_n`` are asynchronous and
+reach their registers within a bound of 7.299 ns inside the block, with no
+hold check. The word fields and the handshake are specified in the
+Procyon-TDEC Interface.
+
+5 Power Connection
 ==================
 
 The block has one supply pair, ``VDD`` and ``VSS``. The macros' array
 supply is joined to ``VDD`` inside the block. Each rail enters at four
 TopMetal2 taps, two on the north edge and two on the south edge, at a
-quarter and three quarters of the core width. A tap is a 20 x 10 um pin on
-the 10 um TopMetal2 bus of its rail that runs along the edge. The tap
-centres are given in the following table in um from the block's lower-left
-corner. They are the power sources of the sign-off configuration.
+quarter and three quarters of the core width. In run route-6 a tap is a
+20 x 10 um pin on the 10 um TopMetal2 bus of its rail that runs along the
+edge. Each tap is given in the following table with the current it
+carries, from the solve of ``make check-em-grid`` on the power of sign-off
+run 6 (161.43 mW for the ``workload`` run at the typical corner), and at
+1.25 times that power. Positions are the tap centres in um from the
+block's lower-left corner, and the currents are those of ``tdec_ir.rpt``.
 
-====  ==================================  ======================================
-Rail  South taps (x, y)                   North taps (x, y)
-====  ==================================  ======================================
-VDD   (744.00, 16.34), (2216.00, 16.34)   (744.00, 1828.42), (2216.00, 1828.42)
-VSS   (744.00, 31.34), (2216.00, 31.34)   (744.00, 1843.42), (2216.00, 1843.42)
-====  ==================================  ======================================
+====  =====  ==================  ============  =============
+Rail  Edge   Tap (x, y)          Current (mA)  1.25 x (mA)
+====  =====  ==================  ============  =============
+VDD   South  (744.00, 16.34)     29.27         36.59
+VDD   South  (2216.00, 16.34)    38.73         48.41
+VDD   North  (744.00, 1828.42)   26.39         32.98
+VDD   North  (2216.00, 1828.42)  40.14         50.17
+VSS   South  (744.00, 31.34)     31.10         38.88
+VSS   South  (2216.00, 31.34)    39.57         49.46
+VSS   North  (744.00, 1843.42)   25.62         32.03
+VSS   North  (2216.00, 1843.42)  38.24         47.79
+====  =====  ==================  ============  =============
 
-The ``VDD`` bus is the outer one on the south edge and the ``VSS`` bus is
-the outer one on the north edge. The chip grid must reach all eight taps.
-Note that the taps of the inner bus lie behind the outer bus on the same
-layer, and TopMetal2 is the top metal, so a chip wire can reach them only
-through a gap in the outer bus, which the current grid does not have. The
-taps of the two rails must move apart along the edge, with a gap in each
-outer bus beside the inner bus's taps, before the block is placed in a
-chip.
-The static drop and current density of the block are signed off from the
-taps, so the drop of the chip grid up to them adds to the block's own. The
-Procyon-TDEC Floorplan, Power Grid and Constraints, section 6, sizes the
-buses and straps. The current of the final run comes from the IR analysis
-of its sign-off run.
+Each rail draws 134.53 mA in all, 168.16 mA at 1.25 times. The solve
+feeds each rail at the sources of the sign-off configuration, and
+``make views`` fails when a source lies on no tap of the final DEF. The
+taps of the inner bus cannot be reached through the outer bus in run
+route-6 (section 1.2), so that layout cannot be connected as it stands.
 
-5 Test Access
+The static drop of each rail is given in the following table, from the
+voltage files of sign-off run 6. The limit of the block is 1.6 % of
+1.2 V. ``tdec_ir.png`` maps the worst drop over the die for both rails,
+with the taps outlined.
+
+====  =========  =======  ================================
+Rail  Drop (mV)  Drop     Place (x, y in um), Metal1
+====  =========  =======  ================================
+VDD   10.60      0.88 %   (1525.44, 1013.04)
+VSS   10.98      0.92 %   (1894.32, 842.94)
+====  =========  =======  ================================
+
+The drop of the chip grid up to the taps adds to the block's own, so the
+chip's share of the drop budget is the budget less these figures.
+
+The worst share of the DC current limit at 1.25 times the power is given
+in the following table for each layer and via layer, from the same solve.
+The requirement is at most 60 %, and no segment or via exceeds 50 %.
+``check-em``, on the current files of the sign-off run itself, reads
+83.6 % on Metal1 for a cause in the tool's grid model (Procyon-TDEC
+Verification, section 4.1).
+
+=========  ======  =========  ======
+Layer      Share   Layer      Share
+=========  ======  =========  ======
+Metal1     28.3 %  Via1       3.2 %
+Metal4     10.8 %  Via2       3.2 %
+Metal5     10.0 %  Via3       3.2 %
+TopMetal1  12.6 %  Via4       9.8 %
+TopMetal2  16.8 %  TopVia1    18.1 %
+                   TopVia2    10.8 %
+=========  ======  =========  ======
+
+6 Test Access
 =============
 
 Every ``clk`` register is a mux-D scan cell on one of eight chains, with
@@ -191,10 +422,11 @@ drives every scan enable and the test enable of every clock gate.
 act on the registers directly, and it must be held low in functional
 operation and during BIST. The TAP's own ``tck`` registers are not on the
 chains. The settings of both pins in each mode are given in the
-Procyon-TDEC Floorplan, Power Grid and Constraints, section 8.1, and the
-scan port budgets in the Procyon-TDEC Interface, section 1.2. The Liberty
-models are made in the functional mode, so they hold no shift timing. The
-chain lengths of the final netlist are found by the scan shift check.
+Procyon-TDEC Floorplan, Power Grid and Constraints, section 8.1. The
+Liberty models are made in the functional mode, so they hold no shift
+timing, and ``tdec_shift.sdc`` and ``tdec_capture.sdc`` give the test
+modes. In the final netlist of run route-6 the chains hold 1,607 or 1,608
+cells, 12,862 in all, so a load takes 1,608 shift cycles (check-scan).
 
 The TAP follows IEEE 1149.1 on ``tck``, ``tms``, ``tdi``, ``tdo`` and
 ``trst_n``, with a 4-bit instruction register and no boundary-scan
@@ -212,6 +444,74 @@ Code    Instruction     Length  Use
 ======  ==============  ======  ===============================================
 
 A BIST run tests the eight south macros and then the eight north ones with
-March C- at the ``clk`` rate. While it runs, the functional logic is held
-as in reset. The registers, the macro numbering and the run sequence are
-given in the Procyon-TDEC Interface, section 10.
+March C- at the ``clk`` rate. It lasts 5,128 cycles, 37.4 us at 137 MHz,
+and the functional logic is held as in reset while it runs. On the final
+netlist of run route-6 ``check-bist`` saw done 5,280 cycles after the
+Update-DR that started the run, with every fail bit clear. The registers,
+the macro numbering and the run sequence are given in the Procyon-TDEC
+Interface, section 10.
+
+7 Keep-outs and Obstructions
+============================
+
+The block needs no keep-out inside its outline beyond its obstructions.
+Its cells and macros lie in the core, 10.08 um inside the die on the west
+and east edges and 11.34 um on the north and south edges, and the margin
+holds only the pins and, on TopMetal2, the tap feeds. The chip must leave
+room outside the die to route to the signal pins on Metal3 (west and
+east) and Metal2 (south) and to the taps on TopMetal2 (north and south),
+because every pin is reached from outside on its own layer.
+
+The abstract obstructs Metal1 to Metal5 wherever the block has shapes, as
+given in section 1.2, and the openings it leaves on those layers lie
+between the block's own wires. The block's timing was signed off without
+chip wires beside its signals, so a chip wire through such an opening, or
+over the block on TopMetal1 and TopMetal2 between the straps, needs the
+chip's extraction and timing of the block's nets next to it. The block's
+drop and current density were judged with the supply entering at its taps
+only, so the chip grid connects at the taps and not to the block's straps.
+
+8 Metal Fill
+============
+
+The block is delivered without metal fill. The kit's density rules are not
+run on the unfilled block, and chip integration fills it with the chip.
+The density of each metal layer in the final GDS is to be measured and
+given in the following table.
+
+==========  ==========================  ============================
+Layer       Density of the final GDS    Measured by
+==========  ==========================  ============================
+Metal1      not yet measured
+Metal2      not yet measured
+Metal3      not yet measured
+Metal4      not yet measured
+Metal5      not yet measured
+TopMetal1   not yet measured
+TopMetal2   not yet measured
+==========  ==========================  ============================
+
+9 What Was Not Checked
+======================
+
+The following was not checked, and the chip team must judge it.
+
+- No abstract of run route-6 is delivered, because its taps fail the
+  approach check (section 1.2). The rule was shown on a global-routed
+  database of the new grid, not yet on a final one, and no abstract was
+  read by a chip-level router.
+- The timing models were not compared with flat timing of the block, and
+  they hold no derates, uncertainty or OCV.
+- The constraints match sign-off's at the slow corner. At the typical and
+  fast corners sign-off counts the budgets from other registers near the
+  mean, so the budgets of the files differ there by up to the spread of
+  the registers on port paths around the mean (0.21 ns in sign-off run 6,
+  figure ``port_skew_ns``).
+- The SPEF files were compared with sign-off's by their total wire
+  capacitance only, not net by net.
+- The tap currents come from the stand-in solve, not from sign-off's own
+  current files, whose Metal1 currents are in doubt (section 5).
+- The metal density of the unfilled GDS was not measured, and no fill was
+  inserted or checked.
+- Antenna effects of chip wires that end on the block's pins were not
+  checked.

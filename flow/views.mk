@@ -3,53 +3,209 @@
 # ============================================================================
 
 VIEWS           = $(BUILD)/views
+VIEWS_WORK      = $(BUILD)/views-work
+VIEWS_LOGS      = $(BUILD)/logs
 VIEWS_DB        = $(BUILD)/10_final.odb
 VIEWS_DEF       = $(BUILD)/10_final.def
-VIEWS_SDC       = flow/sdc/views/func.sdc
-VIEWS_LOGS      = $(BUILD)/logs
-VIEWS_THREADS   = 4
+VIEWS_NETLIST   = $(BUILD)/10_final.v
+VIEWS_GDS       = $(BUILD)/10_final.gds
+VIEWS_SIGNOFF  ?= build/signoff/$(DESIGN)
+VIEWS_THREADS  ?= 4
+VIEWS_MODES     = func shift capture bist
+VIEWS_NETS      = VDD VSS
 VIEWS_LIBS_slow = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEWS_LIBS_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
+VIEWS_DOC       = doc/integration.rst
+STA            ?= sta -no_init -no_splash -exit
 
-VIEWS_FILES     = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-                  $(VIEWS)/$(DESIGN).spef
+VIEWS_FILES     = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
+                  $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+                  $(DESIGN)_slow.spef $(DESIGN)_typ.spef $(DESIGN)_fast.spef \
+                  $(foreach mode,$(VIEWS_MODES),$(DESIGN)_$(mode).sdc) \
+                  $(DESIGN)_pins.tsv $(DESIGN)_ir.rpt $(DESIGN)_ir.png $(DESIGN)_em.rpt
 
-.PHONY: views
+.PHONY: views views-cases views-lef-case views-sdc-case views-spef-case views-pins-case views-power-case \
+        views-manifest-case
 
-# The netlist and the GDS come from the final and gds stages
-views: $(VIEWS_DB) $(VIEWS_FILES)
-	ls -l $(VIEWS_FILES) $(BUILD)/10_final.v $(BUILD)/10_final.gds
+views: $(VIEWS)/MANIFEST.sha256
+	ls -l $(VIEWS)
+
+$(VIEWS)/MANIFEST.sha256: $(addprefix $(VIEWS)/,$(VIEWS_FILES)) scripts/views_manifest.py
+	$(PYTHON) scripts/views_manifest.py $(VIEWS) --expect $(VIEWS_FILES) --out $@ 2>&1 | tee $(VIEWS_LOGS)/views_manifest.log
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+
+# The final stage writes its DEF and netlist beside the database
+$(VIEWS_DEF) $(VIEWS_NETLIST): $(VIEWS_DB) ;
+
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Signal pins and supply taps are held to the pin plan before the abstract
-# is written.
+# The abstract is written to the work folder and copied in only when every
+# pin, supply taps included, lies on the die edge with a free approach.
 $(VIEWS)/$(DESIGN).lef: $(VIEWS_DB) flow/views_lef.tcl
-	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(VIEWS_DEF) \
-	  --signoff $(SIGNOFF_CFG) --only pins 2>&1 | tee $(VIEWS_LOGS)/views_pins.log
-	VIEWS_LEF=$@ $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS_LOGS)/views_lef.log
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	VIEWS_LEF=$(VIEWS_WORK)/$(DESIGN).lef VIEWS_LEF_WORK=$(VIEWS_WORK)/lef \
+	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS_LOGS)/views_lef.log
+	cp $(VIEWS_WORK)/$(DESIGN).lef $@
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extraction of a database without wires ends without an error and writes
-# no SPEF, so the file itself is tested.
-$(VIEWS)/$(DESIGN).spef: $(VIEWS_DB) flow/extract.tcl
-	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
-	@rm -f $@
-	EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$@ \
-	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/views_extract.log
-	@test -s $@ || { echo "no parasitics extracted from $(VIEWS_DB)"; exit 1; }
+# One extraction at the rules' nominal RC, scaled to the maximum RC of the
+# slow corner and the minimum of the fast one. Each file must hold the wire
+# capacitance that the sign-off run timed at its corner.
+$(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef &: $(VIEWS_DB) flow/views_spef.tcl \
+    scripts/views_parasitics.py
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	VIEWS_SPEF_typ=$(VIEWS_WORK)/$(DESIGN)_typ.spef VIEWS_SPEF_slow=$(VIEWS_WORK)/$(DESIGN)_slow.spef \
+	  VIEWS_SPEF_fast=$(VIEWS_WORK)/$(DESIGN)_fast.spef $(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/views_spef.log
+	$(PYTHON) scripts/views_parasitics.py --signoff $(VIEWS_SIGNOFF) \
+	  $(foreach corner,typ slow fast,--spef $(corner) $(VIEWS_WORK)/$(DESIGN)_$(corner).spef) \
+	  2>&1 | tee -a $(VIEWS_LOGS)/views_spef.log
+	mv $(foreach corner,typ slow fast,$(VIEWS_WORK)/$(DESIGN)_$(corner).spef) $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS)/$(DESIGN).spef $(VIEWS_SDC) flow/views_liberty.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS)/$(DESIGN)_%.spef flow/sdc/views/model.sdc flow/views_liberty.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_LIBERTY=$@ \
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  VIEWS_MODEL_SDC=flow/sdc/views/model.sdc VIEWS_LIBERTY=$@ \
 	  $(OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each mode's file is read alone on the final netlist and must set exactly
+# the constraints that the sign-off run timed at the slow corner
+$(VIEWS)/$(DESIGN)_%.sdc: flow/sdc/views/%.sdc $(VIEWS_NETLIST) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_MODE_WRITTEN=$(VIEWS_WORK)/written_$*.sdc \
+	  $(STA) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/views_sdc_$*.log
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# The order in the integration notes must be the one of this DEF
+$(VIEWS)/$(DESIGN)_pins.tsv: $(VIEWS_DEF) flow/sdc/views/func.sdc scripts/pin_order.py $(VIEWS_DOC)
+	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
+	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --sdc flow/sdc/views/func.sdc --tsv $@ \
+	  --doc $(VIEWS_DOC) --check 2>&1 | tee $(VIEWS_LOGS)/views_pins.log
+
+# ----------------------------------------------------------------------------
+# IR drop and current density
+# ----------------------------------------------------------------------------
+
+# The sign-off run of this layout gives the drop and the power. Current
+# density comes from the stand-in solve of check-em-grid on that power, and
+# the same currents judged at half the limit list every segment over 50 %.
+$(VIEWS)/$(DESIGN)_ir.rpt $(VIEWS)/$(DESIGN)_ir.png $(VIEWS)/$(DESIGN)_em.rpt &: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS) \
+    scripts/views_power.py scripts/check_em_grid.py scripts/check_em.py
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	@test -d $(VIEWS_SIGNOFF) || { echo "FAIL: no sign-off out folder $(VIEWS_SIGNOFF); name it with VIEWS_SIGNOFF="; exit 1; }
+	$(MAKE) check-em-grid EM_DB=$(VIEWS_DB) EM_POWER=$(VIEWS_SIGNOFF)/power/instances.tsv CHECKS=$(VIEWS_WORK)
+	$(OPENROAD_PYTHON) scripts/check_em.py $(VIEWS_DB) $(foreach net,$(VIEWS_NETS),$(VIEWS_WORK)/em_grid/$(net).current.csv) \
+	  --lef $(TECH_LEF) --derate 0.5 > $(VIEWS_WORK)/em_half.log 2>&1 || true
+	$(PYTHON) scripts/views_power.py --signoff $(VIEWS_SIGNOFF) --db $(VIEWS_DB) --gds $(VIEWS_GDS) \
+	  --toml $(SIGNOFF_CFG) --def $(VIEWS_DEF) --em-work $(VIEWS_WORK)/em_grid --em-log $(VIEWS_WORK)/em_grid.log \
+	  --em-half-log $(VIEWS_WORK)/em_half.log $(foreach net,$(VIEWS_NETS),--net $(net)) \
+	  --ir-report $(VIEWS)/$(DESIGN)_ir.rpt --map $(VIEWS)/$(DESIGN)_ir.png --em-report $(VIEWS)/$(DESIGN)_em.rpt \
+	  2>&1 | tee $(VIEWS_LOGS)/views_power.log
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+
+views-cases: views-lef-case views-sdc-case views-spef-case views-pins-case views-power-case views-manifest-case
+
+# The abstract must reject supply taps behind the other rail's bus
+views-lef-case:
+	@mkdir -p $(VIEWS_WORK)/lef_case
+	if VIEWS_LEF_DEF=tests/cases/views_tap_behind_bus.def VIEWS_LEF_LEFS="$(TECH_LEF)" \
+	    VIEWS_LEF_WORK=$(VIEWS_WORK)/lef_case VIEWS_LEF=$(VIEWS_WORK)/lef_case/$(DESIGN).lef \
+	    $(OPENROAD) flow/views_lef.tcl > $(VIEWS_WORK)/lef_case.log 2>&1; then \
+	  cat $(VIEWS_WORK)/lef_case.log; echo "views_lef.tcl passed a tap behind the other rail's bus"; exit 1; \
+	fi
+	grep 'FAIL: VSS pin 70.00 15.00 90.00 25.00 on TopMetal2 is 15.00 um inside the south die edge' $(VIEWS_WORK)/lef_case.log
+	grep 'FAIL: VSS pin 70.00 15.00 90.00 25.00 on TopMetal2: the approach from the south edge crosses VDD' \
+	  $(VIEWS_WORK)/lef_case.log
+
+# The constraints check must reject a misspelled port and a budget that
+# sign-off did not time
+views-sdc-case: $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS_WORK)
+	if VIEWS_MODE=func VIEWS_MODE_SDC=tests/cases/views_sdc_unmatched.sdc VIEWS_MODE_WRITTEN=$(VIEWS_WORK)/sdc_case.sdc \
+	    $(STA) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_case.log 2>&1; then \
+	  cat $(VIEWS_WORK)/sdc_case.log; echo "views_sdc.tcl passed constraints off the signed-off ones"; exit 1; \
+	fi
+	grep "FAIL: func: Warning .* port 'in_vlid' not found" $(VIEWS_WORK)/sdc_case.log
+	grep 'FAIL: func: sign-off timed, tests/cases/views_sdc_unmatched.sdc lacks: set_output_delay 3.300000 .*fb_valid\[0\]' \
+	  $(VIEWS_WORK)/sdc_case.log
+
+# The parasitics check must reject a fast-corner SPEF scaled from the
+# slow corner's capacitance instead of the extracted one
+views-spef-case:
+	@mkdir -p $(VIEWS_WORK)
+	if $(PYTHON) scripts/views_parasitics.py --signoff tests/cases/views_power --spef fast tests/cases/views_power/fast.spef \
+	    > $(VIEWS_WORK)/spef_case.log 2>&1; then \
+	  cat $(VIEWS_WORK)/spef_case.log; echo "views_parasitics.py passed a SPEF off sign-off's capacitance"; exit 1; \
+	fi
+	grep 'FAIL: tests/cases/views_power/fast.spef holds 0.786 pF, sign-off timed 0.880 pF at the fast corner' \
+	  $(VIEWS_WORK)/spef_case.log
+
+# The pin order must reject a pin off the edge, a pin without a clock and a
+# stale table in the document
+views-pins-case:
+	@mkdir -p $(VIEWS_WORK)
+	if $(PYTHON) scripts/pin_order.py --def tests/cases/pin_order.def --sdc flow/sdc/views/func.sdc \
+	    --doc tests/cases/pin_order_stale.rst --check > $(VIEWS_WORK)/pins_case.log 2>&1; then \
+	  cat $(VIEWS_WORK)/pins_case.log; echo "pin_order.py passed a stale pin order"; exit 1; \
+	fi
+	grep 'FAIL: pin scan_in\[0\] at 96.49 5.00 96.79 6.00 is not on exactly one die edge' $(VIEWS_WORK)/pins_case.log
+	grep 'FAIL: pin spare_in has no clock' $(VIEWS_WORK)/pins_case.log
+	grep 'FAIL: the pin order in tests/cases/pin_order_stale.rst differs' $(VIEWS_WORK)/pins_case.log
+
+# The reports must reject a sign-off run of another layout and a voltage
+# file with a short line
+views-power-case:
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_WORK)/power_case.log
+	for layout in tests/cases/views_tap_behind_bus.def tests/cases/views_power/layout.txt; do \
+	  if $(PYTHON) scripts/views_power.py --signoff tests/cases/views_power --db $$layout \
+	      --gds tests/cases/views_power/layout.txt --toml $(SIGNOFF_CFG) --def none --em-work none --em-log none \
+	      --em-half-log none --net VDD --net VSS --ir-report $(VIEWS_WORK)/ir_case.rpt --map $(VIEWS_WORK)/ir_case.png \
+	      --em-report $(VIEWS_WORK)/em_case.rpt >> $(VIEWS_WORK)/power_case.log 2>&1; then \
+	    cat $(VIEWS_WORK)/power_case.log; echo "views_power.py passed a bad input with $$layout"; exit 1; \
+	  fi; \
+	done
+	grep 'FAIL: the sign-off run in tests/cases/views_power judged no file with the checksum of tests/cases/views_tap_behind_bus.def' \
+	  $(VIEWS_WORK)/power_case.log
+	grep 'FAIL: tests/cases/views_power/ir/VDD.voltage.csv line 3 cannot be read' $(VIEWS_WORK)/power_case.log
+
+# The manifest must reject an empty view, a missing one and a stray file
+views-manifest-case:
+	@mkdir -p $(VIEWS_WORK)
+	if $(PYTHON) scripts/views_manifest.py tests/cases/views_manifest --expect $(DESIGN).lef $(DESIGN).gds \
+	    --out $(VIEWS_WORK)/manifest_case.sha256 > $(VIEWS_WORK)/manifest_case.log 2>&1; then \
+	  cat $(VIEWS_WORK)/manifest_case.log; echo "views_manifest.py passed an empty view"; exit 1; \
+	fi
+	grep 'FAIL: $(DESIGN).lef is empty' $(VIEWS_WORK)/manifest_case.log
+	grep 'FAIL: $(DESIGN).gds is missing' $(VIEWS_WORK)/manifest_case.log
+	grep 'FAIL: stale.txt is not a view' $(VIEWS_WORK)/manifest_case.log

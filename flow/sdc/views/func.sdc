@@ -1,19 +1,114 @@
 # ============================================================================
-# func.sdc  Functional clocks for the timing models
+# func.sdc  Functional mode, for chip integration
 # ============================================================================
 
-create_clock -name clk -period 7.299 [get_ports clk]
-create_clock -name tck -period 40.0  [get_ports tck]
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
 
-# Functional operation with scan off and the BIST idle
+create_clock -name clk -period 7.299  [get_ports clk]
+create_clock -name tck -period 40.0   [get_ports tck]
+set_propagated_clock [all_clocks]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional operation with scan off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The memory BIST is idle in this mode, so the macros' BIST port checks
+# are left to the bist mode.
 set_case_analysis 0 [get_pins */A_BIST_MEN]
 
-# The inputs get no driving cell, because write_timing_model would add the
-# driver's delay at the clk port to every arc of the model. Port delays,
-# loads, derates and uncertainty are left to the chip's constraints.
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
 
-# rst_n and trst_n are asynchronous at the chip level, so the models carry
-# no arcs for them.
-set_false_path -from [get_ports {rst_n trst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Budget reference
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the clock at these registers, which sign-off
+# took as nearest the mean arrival of all registers at the slow corner in
+# the final layout of run route-6. Another layout has its own.
+set core_reference [get_pins {u_iw_writer.g_buffer[4].half_row[3]$_DFFE_PP_/CLK}]
+set test_reference [get_pins {u_tap_controller.data_shift[24]$_DFFE_PP_/CLK}]
+
+# ----------------------------------------------------------------------------
+# clk: equalizer on the west edge
+# ----------------------------------------------------------------------------
+
+set_input_delay  -clock clk -reference_pin $core_reference -max 2.9    [get_ports {in_valid in_data[*]}]
+set_input_delay  -clock clk -reference_pin $core_reference -min 0.0    [get_ports {in_valid in_data[*]}]
+set_output_delay -clock clk -reference_pin $core_reference -max 2.9    [get_ports in_ready]
+set_output_delay -clock clk -reference_pin $core_reference -min 0.0    [get_ports in_ready]
+set_output_delay -clock clk -reference_pin $core_reference -max 3.3    [get_ports {fb_valid[*] fb_data[*]}]
+set_output_delay -clock clk -reference_pin $core_reference -min 0.0    [get_ports {fb_valid[*] fb_data[*]}]
+
+# ----------------------------------------------------------------------------
+# clk: Reed-Solomon decoders on the east edge
+# ----------------------------------------------------------------------------
+
+set_output_delay -clock clk -reference_pin $core_reference -max 2.9    [get_ports {out_valid[*] out_first[*] out_data[*]}]
+set_output_delay -clock clk -reference_pin $core_reference -min 0.0    [get_ports {out_valid[*] out_first[*] out_data[*]}]
+
+# ----------------------------------------------------------------------------
+# clk: scan ports on the south edge
+# ----------------------------------------------------------------------------
+
+# Half the period of the mode's clk
+set_input_delay  -clock clk -reference_pin $core_reference -max 3.6495 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  -clock clk -reference_pin $core_reference -min 0.0    [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay -clock clk -reference_pin $core_reference -max 3.6495 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin $core_reference -min 0.0    [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# tck: TAP on the south edge
+# ----------------------------------------------------------------------------
+
+set_input_delay  -clock tck -reference_pin $test_reference -max 20.0 [get_ports {tms tdi}]
+set_input_delay  -clock tck -reference_pin $test_reference -min 0.0  [get_ports {tms tdi}]
+
+# tdo is launched on the falling edge of tck, and the next device samples it
+# on the rising edge, half a period later.
+set_output_delay -clock tck -reference_pin $test_reference -clock_fall -max 20.0 [get_ports tdo]
+set_output_delay -clock tck -reference_pin $test_reference -clock_fall -min 0.0  [get_ports tdo]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n is asserted asynchronously and released through reset_sync, or in
+# scan test straight from the pin, so its paths get a bound and no hold check.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# trst_n resets the TAP asynchronously while tck is held, so its paths get a
+# bound and no hold check.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and tck
+# ----------------------------------------------------------------------------
+
+# The BIST request enters clk through sync_2ff, and status and error flags
+# enter tck through sync_2ff with the fail bits held under done. The clocks
+# are asynchronous, so these paths get a bound and no hold check.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
