@@ -207,3 +207,4 @@ FORCE:
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/gds_checks.mk

@@ -23,7 +23,7 @@ BIST_NETLIST    ?= $(BUILD)/10_final.v
 checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
-              check-bist-case
+              check-bist-case check-antenna-strict-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
