@@ -208,3 +208,4 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/gds_checks.mk
+include flow/mutants.mk

@@ -56,6 +56,7 @@
       "tb/tdec_tb_equalizer.sv",
       "tb/tdec_tb_bytes.sv",
       "tb/tdec_tb_tap.sv",
+      "tb/tdec_tb_fault.sv",
       "tb/tdec_tb.sv"
     ],
     "inc": [],
@@ -73,7 +74,8 @@
       "+test=bist_reset",
       "+test=tap_reset",
       "+test=slow_equalizer",
-      "+test=retire"
+      "+test=retire",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,27 +149,31 @@ the schedule model's 354.5 and the limit of 400.
 3.1 Figures
 -----------
 
-The coverage and mutant checks were run again on the testbench of commit
-f20c3ad and the RTL of 309624e (``signoff run --only coverage`` and
-``--only mutants``, out folders ``build/tb-mut/coverage`` and
-``build/tb-mut/mutants``). Their figures are given in the following table,
-beside those of the sign-off run at commit 309624e, which had no ``retire``
-run.
+The coverage and mutant checks were run on the testbench with the
+``bist_fault`` run and the RTL of 309624e (``signoff run signoff/tdec.toml
+--only bench,mutants`` and ``--only coverage``, out folders
+``build/tb-mut2/mutants`` and ``build/tb-mut2/coverage``). Their figures are
+given in the following table, beside those of the testbench of commit
+f20c3ad (out folders ``build/tb-mut/coverage`` and ``build/tb-mut/mutants``)
+and of the sign-off run at commit 309624e, which had neither ``retire`` nor
+``bist_fault``.
 
-===========================  ===============  ==============  ============
-Figure                       Without retire   With retire     Threshold
-===========================  ===============  ==============  ============
-Line coverage                930 of 930       930 of 930      90 %
-Branch coverage              421 of 421       421 of 421      90 %
-Mutants, all modules         26 of 30         27 of 30        85 % (26)
-Mutants, control logic       17 of 20         18 of 20        70 % (14)
-===========================  ===============  ==============  ============
+===========================  ===============  ===============  ===============  ============
+Figure                       Without retire   With retire      With bist_fault  Threshold
+===========================  ===============  ===============  ===============  ============
+Line coverage                930 of 930       930 of 930       930 of 930       90 %
+Branch coverage              421 of 421       421 of 421       421 of 421       90 %
+Mutants, all modules         26 of 30         27 of 30         29 of 30         85 % (26)
+Mutants, control logic       17 of 20         18 of 20         18 of 20         70 % (14)
+===========================  ===============  ===============  ===============  ============
 
 No coverage pragma is used. Eight points in constant functions, or in code
 that constants switch off, are not counted. Mutant 0 (the write pin of
 buffer (0, 1) held at 1) was set aside by rule, because it changes only a
 macro's pins while the macro is idle. The mutants are drawn from the RTL
-alone, so both runs drew the same mutants.
+alone, so all three runs drew the same mutants. The mutant check still
+counts mutants 26, 103 and 105 as survivors, because its own proof does not
+settle them. Section 3.4 proves all three equivalent.
 
 3.2 Mutants Caught by the Retire Run
 ------------------------------------
@@ -212,13 +216,135 @@ The run took 0.6 s of the 6 s budget on the RTL. It was also run outside
 sign-off on the synthesized and final netlists of sign-off run 3, from the
 all-ones start and from random starts. It passed there with the same wait
 and openings, in 2.5 to 3.8 s on the final netlist. The ``gatesim`` check
-itself was not run.
+was not run then. It passed later with the ``bist_fault`` testbench
+(section 3.3).
 
-3.3 Surviving Mutants
+3.3 Mutants Caught by the BIST Fault Run
+----------------------------------------
+
+The ``bist_fault`` run was written for mutants 7 and 17, which change the
+BIST compare in the memory wrappers and which no fault-free memory can show.
+It sends no traffic and lasts 12,200 cycles. Two read bits are forced wrong
+from cycle 100 to cycle 6,200, one macro in each BIST group, as given in the
+following table.
+
+==========  ===================  =====  ==========  ==================
+Macro       Memory               Bit    Read as     Mutant caught
+==========  ===================  =====  ==========  ==================
+6           Window bank 0        17     1           17
+11          Buffer (3, 1)        42     0           7
+==========  ===================  =====  ==========  ==================
+
+A BIST run is started through the TAP at cycle 300 and polled until done,
+and its status must show fail bits 6 and 11 and no other (status 0x02102).
+After the release a second run, started at cycle 6,400, must end with every
+fail bit clear, which shows that a start clears the old result. Mutant 7
+takes bit 42 out of the compare of buffer (3, 1), and mutant 17 the whole
+compare of window bank 0, so each leaves its macro's fail bit clear and the
+first status check fails.
+
+The faults are forced on the read-data output ``A_DOUT`` of the macro
+instance, and the design is not changed. The testbench binds a fault module
+(``tb/tdec_tb_fault.sv``) into each of the two SRAM models of the kit, and
+every copy compares its own path with the instance that a fault event names
+(``g_buffer[7].u_sram.u_macro``, ``g_bank[0].u_sram.u_macro``). It then
+forces the bit on its parent by module name. The same testbench so finds
+the macro in the RTL, where it sits in a generate scope, and in a flat
+netlist, where the macro instances keep their names as one escaped
+identifier: ``\g_buffer[7].u_sram.u_macro`` in ``10_final.v`` and
+``1_synth.v``, and ``\u_g_buffer[7].u_sram.u_macro`` in the copy that the
+``gatesim`` check flattens. A fault event that finds no macro fails the run.
+Note that this run reaches into the macro models, which no other run does.
+
+All eleven runs printed ``BENCH PASS`` in the bench check of the run in
+``build/tb-mut2/mutants``, and the ten earlier runs repeated their figures.
+``bist_fault`` took 0.17 s of the 6 s budget on the RTL. The ``gatesim``
+check (``signoff run signoff/tdec.toml --only gatesim``, out folder
+``build/tb-mut2/gatesim``) passed all eleven runs on ``1_synth_named.v`` and
+on the final netlist of run route-6, which is the same file as
+``build/route6-keep/10_final.v``, from three random starts and from all
+ones. ``bist_fault`` took 0.6 to 1.4 s there. Before that check it was run
+by hand with Verilator, built as the check builds it, on the check's
+flattened copy of the same final netlist from sign-off run 6, and passed
+from two random starts and from all ones.
+
+3.4 Equivalence Proofs
+----------------------
+
+``make check-mutants-equiv`` proves mutants 26, 103 and 105 equivalent to
+the RTL with ``scripts/prove_mutant.py``. Each mutation is a patch in
+``tests/cases/`` that reproduces the change listed in ``mutants.csv`` of the
+mutant check (``build/signoff-6/mutants/mutants.csv``, the same draw as in
+``build/tb-mut2/mutants``). The script applies it to a copy of the RTL,
+reads both designs with ``read_slang``, flattens them and matches every
+signal of the same name with ``equiv_make``. ``equiv_simple`` and
+``equiv_induct`` then prove all matched signals, the outputs among them,
+equal in every cycle by induction from any two equal states that meet the
+observers below. Only the
+internal signals that a mutant lists are left unmatched, and no port may be
+among them. A proof that leaves a signal unproven, runs out of time or
+stops on an error fails the target. The script then searches for a
+counterexample from a start of zeros with ABC's ``bmc3``, to tell a mutant
+that is not equivalent from one whose proof is undecided.
+
+Some facts that the induction needs are not a match of two signals. They
+are given as observers in helper files. An observer is either a signal
+that both designs compute alike, or one that the reference design computes
+and the mutant holds at 1, so that the proof must show it true in every
+cycle. The proofs are given in the following table, from the run of ``make
+check-mutants-equiv CHECKS=build/tb-mut2/checks``. Differ is the number of
+signal names left unmatched, and depth is the number of cycles of the
+induction.
+
+======  ==========================  ==========================  =======  =====  ============  ======
+Mutant  Patch in ``tests/cases/``   Compared as                 Differ   Depth  Matched bits  Time
+======  ==========================  ==========================  =======  =====  ============  ======
+26      ``mutant_26.patch``         ``tdec``, macro models      11       4      45,976        246 s
+103     ``mutant_103.patch``        Scheduler with sequencer    17       3      1,244         8 s
+105     ``mutant_105.patch``        ``iw_writer``               2        1      4,897         20 s
+======  ==========================  ==========================  =======  =====  ============  ======
+
+Mutant 105 is proved on ``iw_writer`` alone. Its observer
+(``tb/equiv_iw_writer.sv``) compares the word count of buffer 1, stream 1
+while the stream is open, which makes the count's reset unobservable to
+the induction.
+
+Mutant 103 changes an output of ``dec_scheduler`` itself, the forward
+window, in cycles 9 and 10 of a window time, so the scheduler alone is not
+equivalent. The window goes only to the sequencer, whose buffer and
+extrinsic read addresses reach a macro only together with a read request.
+The proof therefore compares the scheduler and sequencer together
+(``tb/equiv_scheduler.sv``), with the frame slot counted as ``tdec`` counts
+it, and compares the two read addresses only in cycles with a request. Its
+observers compare the window outside cycles 9 and 10 once a window time
+has started after reset, and hold that no job is valid before that start.
+
+Mutant 26 is proved on the whole block. The SRAM models of the proof
+(``tb/equiv_macros.sv``) read as the kit's model does, but return a word
+that is free and the same in both designs, which stands for the memory
+because the proof also shows that both designs write the same words to
+the same addresses. The clock gate cells are left closed, and so are
+``iw_writer``, ``op_packer`` and ``tap_controller``, to keep the proof to a
+few minutes. Their inputs are compared and their outputs are shared. The
+observers of ``tb/equiv_store.sv`` hold that the window time follows the
+frame slot and that decoder 0 never reads and writes an extrinsic store in
+the same cycle. The proof assumes ``test_mode`` low, as the Procyon-TDEC
+Interface, section 9.4, requires in functional operation and BIST. With
+``test_mode`` high a BIST run does not hold the decoders, the macros ignore
+their reads, and a read register that the mutant reloaded could reach the
+priors. Without the assumption the proof did not close at depth 4.
+
+``make check-mutants-equiv-case`` runs the same proof as for mutant 105 on
+``tests/cases/mutant_open_no_reset.patch``, in which the open flag of
+buffer 1, stream 1 is never reset. Two matched signals stay unproven,
+``bmc3`` finds outputs that differ in cycle 8 from a start of zeros, and
+the script reports the mutant as not equivalent. The case took 42 s.
+
+3.5 Surviving Mutants
 ---------------------
 
-The mutants that still survive are listed in the following table with the
-reason no port-visible test catches them.
+The mutants that the mutant check counts as survivors are listed in the
+following table with the proof that answers each.
 
 .. list-table::
    :header-rows: 1
@@ -226,45 +352,36 @@ reason no port-visible test catches them.
 
    * - No.
      - Change
-     - Reason
-   * - 7
-     - Bit 42 of the BIST compare of buffer (3, 1) stuck at 0
-     - With fault-free macro models a March read never mismatches, so a
-       compare stuck at 0 changes no port. Catching it needs a macro that
-       returns a wrong bit during the BIST read. The testbench cannot
-       cause one from the ports, and a sign-off bench may not reach inside
-       the design to place one in the macro model.
-   * - 17
-     - Whole BIST compare of window bank 0 stuck at 0
-     - As for mutant 7.
+     - Answer
    * - 26
      - Enable of extrinsic store 1 stuck at 1
-     - The store performs extra reads, whose data the decoder never
+     - Proved equivalent with ``test_mode`` low (``check-mutant-26``).
+       The store performs extra reads, whose data the decoder never
        samples, because it takes read data exactly two cycles after its
-       own requests. The only other change is ``A_MEN`` high around the
+       own requests. Its only other change is ``A_MEN`` high around the
        changes of ``A_BIST_EN``, a rule on the macro pins (Procyon-TDEC
-       Interface, section 10.4) that no port shows and that the testbench
-       cannot observe without reaching inside the design.
+       Interface, section 10.4) that no port shows, so no run that keeps
+       ``test_mode`` low can observe the mutant.
    * - 103
      - Forward window register of decoder 1 loaded in every cycle but the
        start
-     - Judged equivalent from the RTL, without a proof. The register differs only in cycles 9 and 10 of a
-       window time, settles on the chosen job's window by cycle 11, and is
-       first read by the sequencer at cycle 13. No output changes.
+     - Proved equivalent at the scheduler and sequencer, with read
+       addresses compared only with their requests
+       (``check-mutant-103``).
    * - 105
      - A stream word counter never reset
-     - Judged equivalent from the RTL, without a proof. The counter is cleared when its stream opens and is
-       read only while the stream is open, and a stream opens only through
-       that clear. No output changes.
+     - Proved equivalent on ``iw_writer`` (``check-mutant-105``).
 
-The mutant check's proof did not settle mutants 103 and 105 in its time,
-so they count as survivors. Mutants 7 and 17 show a known weakness. The fail
-path of the BIST compare is not exercised by the project testbench, whose
-memories have no faults. The compare in the memory wrappers has met a
-faulty memory only in the gate-level BIST check's failing case
-(``make check-bist-case``), on the synthesized netlist, where a read bit of
-window bank 2 held at 0 sets fail bit 14 and no other. That case does not
-reach single bits of the compare, which mutant 7 changes.
+The proofs of mutants 26 and 103 rest on their proof contexts, which stand
+in for parts of the design. For mutant 103 these are the frame slot counter
+of ``tdec`` and the macros' rule that an address counts only with its
+request. For mutant 26 they are the SRAM models and the clock gate cells,
+which the proof leaves closed, so that in the proof the gated registers
+load in every cycle. No gated register lies on the path from the store to
+the priors or to the BIST compare. The gate-level BIST check's failing case
+(``make check-bist-case``) still reaches the fail path on the synthesized
+netlist by its own SRAM models, and ``bist_fault`` now reaches it from the
+project testbench on the RTL and both netlists.
 
 4 Own Checks
 ============

@@ -20,10 +20,11 @@ BIST_NETLIST    ?= $(BUILD)/10_final.v
         check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
         check-bist-case
 
-checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final
+checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final \
+        check-mutants-equiv
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
-              check-bist-case check-antenna-strict-case
+              check-bist-case check-antenna-strict-case check-mutants-equiv-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset

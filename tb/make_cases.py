@@ -48,6 +48,7 @@ LATE_JOB = 14
 REOPEN = 15
 LATE_PASS = 16
 SYNC_WAIT = 17
+FAULT = 18
 
 # A reset that expects a word at its release and old resends after it
 RESET_TRAFFIC = 1 << 16
@@ -69,6 +70,17 @@ REOPEN_LEAD_SHIFT = 8
 # A sync wait event names channel (bits 1:0) and segment (7:4), whose pass-0
 # sync word must wait at least the cycles in bits 15:8 in the input registers
 SYNC_WAIT_SHIFT = 8
+
+# A fault event forces one read bit of one macro from its cycle on: macro
+# (bits 3:0), bit (9:4), value read (bit 10) and release cycle (31:16)
+FAULT_BIT_SHIFT = 4
+FAULT_VALUE_SHIFT = 10
+FAULT_RELEASE_SHIFT = 16
+
+
+def fault_argument(macro, bit, value, release):
+    return macro | bit << FAULT_BIT_SHIFT | value << FAULT_VALUE_SHIFT | release << FAULT_RELEASE_SHIFT
+
 
 # Segment outcomes, as tdec_tb_pkg.sv numbers them
 COMPLETE = 0
@@ -540,6 +552,20 @@ def scenarios(offset):
               (SYNC_WAIT, 0, 0 | 0 << 4 | 8 << SYNC_WAIT_SHIFT),
               (TAP_ERRORS, end - 400, 0xC0)]
     found["retire"] = Scenario("retire", channels, events, end)
+
+    # A BIST run with bit 42 of buffer (3, 1) (macro 11) read as 0 and bit 17
+    # of window bank 0 (macro 6) read as 1, one macro in each group, then a
+    # run after the release that must pass. No traffic is sent.
+    channels = [Channel(0, 0, 0, 0.0, seed=30 + c) for c in range(4)]
+    release = 6200
+    second = 6400
+    end = 12200
+    events = [(FAULT, 100, fault_argument(11, 42, 0, release)),
+              (FAULT, 100, fault_argument(6, 17, 1, release)),
+              (BIST_START, 300, 0), (BIST_WAIT, 400, 1 << 11 | 1 << 6),
+              (BIST_START, second, 0), (BIST_WAIT, second + 100, 0),
+              (TAP_ERRORS, end - 300, 0x00)]
+    found["bist_fault"] = Scenario("bist_fault", channels, events, end)
     return found
 
 

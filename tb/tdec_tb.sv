@@ -330,6 +330,15 @@ module tdec_tb;
     return count;
   endfunction
 
+  function automatic int fault_event_count();
+    int count;
+    count = 0;
+    for (int e = 0; e < event_count; e++)
+      if (event_kind[e] == EVENT_FAULT)
+        count++;
+    return count;
+  endfunction
+
   initial begin
     @(posedge clk);
     while (cycle <= end_cycle + 1 || tap_busy)
@@ -337,6 +346,8 @@ module tdec_tb;
 
     if (tap_events_run != tap_event_count())
       fail($sformatf("TAP script ran %0d of %0d operations", tap_events_run, tap_event_count()));
+    if (faults_placed != fault_event_count())
+      fail($sformatf("%0d of %0d fault events found their macro", faults_placed, fault_event_count()));
     for (int e = 0; e < event_count; e++)
       if (event_kind[e] == EVENT_RESET && event_argument[e][RESET_TRAFFIC_BIT] && stale_words == 0)
         fail("no resend of an abandoned segment arrived after the new pass-0 sync of its channel");

@@ -32,6 +32,7 @@ package tdec_tb_pkg;
   localparam int EVENT_REOPEN     = 15;
   localparam int EVENT_LATE_PASS  = 16;
   localparam int EVENT_SYNC_WAIT  = 17;
+  localparam int EVENT_FAULT      = 18;
 
   // A reset event with this argument bit expects traffic across the release
   localparam int RESET_TRAFFIC_BIT = 16;
@@ -53,6 +54,13 @@ package tdec_tb_pkg;
   // whose pass-0 sync word must wait at least the cycles in bits 15:8 in the
   // input registers
   localparam int SYNC_WAIT_LSB = 8;
+
+  // A fault event forces one read bit of one macro from its cycle on. It
+  // names the macro (bits 3:0), the bit (bits 9:4), the value read (bit 10)
+  // and the cycle of its release (bits 31:16).
+  localparam int FAULT_BIT_LSB     = 4;
+  localparam int FAULT_VALUE_BIT   = 10;
+  localparam int FAULT_RELEASE_LSB = 16;
 
   // Resend turnaround allowed by the interface
   localparam int TURNAROUND_LIMIT = 128;
@@ -146,6 +154,9 @@ package tdec_tb_pkg;
   bit          bist_running;
   int          tap_events_run;
 
+  // Fault events that found their macro
+  int          faults_placed;
+
   // Per segment: pass-0 sync acceptance, feedback and bytes received, faults
   longint      sync_accepted  [MAX_SEGMENTS];
   int          fb_received    [MAX_SEGMENTS];
@@ -209,6 +220,67 @@ package tdec_tb_pkg;
   function automatic bit tap_event(int kind);
     return kind inside {EVENT_TAP_IDCODE, EVENT_BIST_START, EVENT_TAP_TRST, EVENT_BIST_WAIT,
                         EVENT_TAP_ERRORS, EVENT_BIST_IDLE, EVENT_TAP_HELD};
+  endfunction
+
+  // Macro numbers of the Procyon-TDEC Interface, section 10.3: decoder d
+  // owns macros 8 d to 8 d + 7, its four buffers first, then its two
+  // extrinsic stores and its two window banks
+  function automatic string macro_instance(int macro);
+    int decoder;
+    int local_index;
+    decoder     = macro / 8;
+    local_index = macro % 8;
+    if (local_index < 4)
+      return $sformatf("g_buffer[%0d].u_sram.u_macro", 4 * decoder + local_index);
+    if (local_index < 6)
+      return $sformatf("g_store[%0d].u_sram.u_macro", 2 * decoder + local_index - 4);
+    return $sformatf("g_bank[%0d].u_sram.u_macro", 2 * decoder + local_index - 6);
+  endfunction
+
+  function automatic int fault_macro(logic [31:0] argument);
+    return int'(argument[3:0]);
+  endfunction
+
+  function automatic int fault_bit_of(logic [31:0] argument);
+    return int'(argument[FAULT_VALUE_BIT - 1:FAULT_BIT_LSB]);
+  endfunction
+
+  function automatic logic fault_value_of(logic [31:0] argument);
+    return argument[FAULT_VALUE_BIT];
+  endfunction
+
+  function automatic longint fault_release(logic [31:0] argument);
+    return longint'(argument[31:FAULT_RELEASE_LSB]);
+  endfunction
+
+  function automatic bit path_holds(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // Fault of the macro at path, or bit -1 if no event names it
+  function automatic void find_fault(input string path, input int width, output int bit_index,
+                                     output logic value, output longint from, output longint to);
+    bit_index = -1;
+    value     = 1'b0;
+    from      = -1;
+    to        = -1;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_kind[e] != EVENT_FAULT || !path_holds(path, macro_instance(fault_macro(event_argument[e]))))
+        continue;
+      if (bit_index >= 0)
+        fail($sformatf("two fault events name %s", path));
+      bit_index = fault_bit_of(event_argument[e]);
+      value     = fault_value_of(event_argument[e]);
+      from      = event_cycle[e];
+      to        = fault_release(event_argument[e]);
+      if (bit_index >= width)
+        fail($sformatf("fault on bit %0d of the %0d-bit macro %s", bit_index, width, path));
+      $display("tdec_tb: bit %0d of %s read as %0d from cycle %0d to %0d", bit_index, path, value, from, to);
+      faults_placed++;
+    end
   endfunction
 
   function automatic longint position_cycle(int position);
@@ -324,6 +396,7 @@ package tdec_tb_pkg;
     hold_to    = -1;
     ready_edge = -1;
     bist_running = 0;
+    faults_placed = 0;
     for (int s = 0; s < MAX_SEGMENTS; s++) begin
       sync_accepted[s]  = -1;
       fb_received[s]    = 0;

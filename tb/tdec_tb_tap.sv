@@ -202,7 +202,8 @@ module tdec_tb_tap
     ready_edge = last_update + 3 + BIST_RUN_CYCLES + 3;
   endtask
 
-  task automatic wait_bist();
+  // The fail bits must name exactly the macros in expected_fail
+  task automatic wait_bist(logic [15:0] expected_fail);
     logic [63:0] status;
     bit          done;
     bit          running_seen;
@@ -220,8 +221,9 @@ module tdec_tb_tap
     bist_running = 0;
     if (!done)
       fail($sformatf("BIST status shows no done bit after %0d polls", POLLS));
-    else if (status[STATUS_BITS - 1:FAIL_LSB] != '0)
-      fail($sformatf("BIST status %05h reports failing macros", status[STATUS_BITS - 1:0]));
+    else if (status[STATUS_BITS - 1:FAIL_LSB] != expected_fail)
+      fail($sformatf("BIST status %05h reports failing macros %04h, expected %04h",
+                     status[STATUS_BITS - 1:0], status[STATUS_BITS - 1:FAIL_LSB], expected_fail));
     else if (status[RUNNING_BIT])
       fail("BIST status shows running and done together");
     if (!running_seen)
@@ -303,7 +305,7 @@ module tdec_tb_tap
         end
         EVENT_BIST_START: start_bist();
         EVENT_TAP_TRST:   pulse_trst();
-        EVENT_BIST_WAIT:  wait_bist();
+        EVENT_BIST_WAIT:  wait_bist(event_argument[e][15:0]);
         EVENT_TAP_ERRORS: read_errors(event_argument[e][7:0]);
         EVENT_BIST_IDLE:  check_bist_idle();
         EVENT_TAP_HELD:   check_bypass_held(longint'(event_argument[e]));
