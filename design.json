@@ -56,7 +56,6 @@
       "tb/tdec_tb_equalizer.sv",
       "tb/tdec_tb_bytes.sv",
       "tb/tdec_tb_tap.sv",
-      "tb/tdec_tb_fault.sv",
       "tb/tdec_tb.sv"
     ],
     "inc": [],
@@ -74,8 +73,7 @@
       "+test=bist_reset",
       "+test=tap_reset",
       "+test=slow_equalizer",
-      "+test=retire",
-      "+test=bist_fault"
+      "+test=retire"
     ]
   },
   "spec": "doc/specification.rst",

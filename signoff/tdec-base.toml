@@ -49,6 +49,19 @@ stage = "layout"
 reason = "scan cells replace the registers at the floorplan and the chains are stitched after global placement, on ports that the RTL declares"
 
 # ----------------------------------------------------------------------------
+# Memory fault bench
+# ----------------------------------------------------------------------------
+
+# The same testbench with two macro read bits forced wrong during a BIST run.
+# Its fault modules are bound into the kit's SRAM models, which the main
+# bench may not reach, so it stands apart from it.
+[[extra_bench]]
+top = "tdec_tb"
+files = ["tb/tdec_tb_pkg.sv", "tb/tdec_tb_equalizer.sv", "tb/tdec_tb_bytes.sv", "tb/tdec_tb_tap.sv",
+         "tb/tdec_tb_fault.sv", "tb/tdec_tb.sv"]
+plusargs = ["+test=bist_fault"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
