@@ -11,8 +11,9 @@ write_spef $::env(EXTRACT_SPEF)
 
 # The kit's rules are nominal. Sign-off takes the slow corner's capacitance
 # 1.12 times and the fast corner's 0.88 times theirs, and so does the ECO.
+# Each adjust_rc scales the extracted values, not the last adjustment.
 set root [file rootname $::env(EXTRACT_SPEF)]
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef ${root}_max.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef ${root}_min.spef
