@@ -246,6 +246,15 @@ not allow. The pieces of a cut bus stay joined through the TopMetal1
 straps below them. The buses were kept, rather than feeding the straps
 directly, because they spread each tap's current over many TopVia2 arrays.
 
+This grid misses the current-density derate beside the outer taps (run
+route-7). Each gap stands 25 um from the centre of an outer tap, so the
+part of the tap's current that runs along the bus towards the gap drops
+to the TopMetal1 straps and crosses the gap on the Metal1 rails of the
+rows below. The solve without pin joints puts 0.379 mA in such a rail,
+86.1 % of the limit, and 115.2 % in a rail stub at a cell pin there, at
+1.25 times 162.1 mW. The gaps must move to where the outer bus carries no
+tap current, midway between its two taps or beyond its ends.
+
 Each pair of feeds stands 20 um on either side of a quarter and three
 quarters of the core width, as given in the following table. The
 sign-off configuration feeds each rail at the middle of each feed's part

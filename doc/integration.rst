@@ -2,17 +2,18 @@
 Procyon-TDEC Integration Notes
 ==========================================================
 
-``tdec`` is placed in the chip as one hard block of 2960.16 x 1859.76 um in
+``tdec`` is placed in the chip as one hard block of 2933.28 x 1833.30 um in
 IHP SG13G2. It contains its sixteen SRAM macros, its own power grid up to
 TopMetal2 and the clock tree of its core clock. The equalizer connects on
 the west edge and the Reed-Solomon decoders on the east edge. The clock and
 reset pins are on the west edge, the test pins on the south edge, and the
 north edge holds only supply taps.
 
-The figures in these notes come from the final database of run route-6 and
-its sign-off run 6 unless a section names another source. The power grid
-is being changed so that every supply tap reaches the die edge, and the
-tap positions and currents of section 5 will change with it.
+Run route-7 and its sign-off run 7 rebuilt the block with a smaller
+outline and a new supply grid, whose taps are given in section 5. The
+other figures in these notes, and the views, come from the final database
+of run route-6 and its sign-off run 6 unless a section names another
+source, since ``make views`` was not yet run on route-7.
 
 1 Views
 =======
@@ -351,14 +352,39 @@ Procyon-TDEC Interface.
 
 The block has one supply pair, ``VDD`` and ``VSS``. The macros' array
 supply is joined to ``VDD`` inside the block. Each rail enters at four
-TopMetal2 taps, two on the north edge and two on the south edge, at a
-quarter and three quarters of the core width. In run route-6 a tap is a
-20 x 10 um pin on the 10 um TopMetal2 bus of its rail that runs along the
-edge. Each tap is given in the following table with the current it
-carries, from the solve of ``make check-em-grid`` on the power of sign-off
-run 6 (161.43 mW for the ``workload`` run at the typical corner), and at
-1.25 times that power. Positions are the tap centres in um from the
-block's lower-left corner, and the currents are those of ``tdec_ir.rpt``.
+TopMetal2 taps, two on the north edge and two on the south edge. In run
+route-7 a tap is a TopMetal2 feed 20 um wide that runs from the die edge
+to the far side of its rail's bus, and the feed is the pin. A chip wire on
+TopMetal2 lands on it straight from outside the die without crossing the
+other rail: the outer bus of each edge is cut where the inner bus's feed
+passes (Procyon-TDEC Floorplan, Power Grid and Constraints, section 6).
+The taps of run route-7 are given in the following table, as the feeds'
+centre lines and extents in um from the block's lower-left corner. The
+current each carries was not yet computed for route-7.
+
+====  =====  ==========  ========================
+Rail  Edge   x           y
+====  =====  ==========  ========================
+VDD   South  720.00      0.00 to 21.34
+VDD   South  2176.00     0.00 to 21.34
+VDD   North  760.00      1796.96 to 1833.30
+VDD   North  2216.00     1796.96 to 1833.30
+VSS   South  760.00      0.00 to 36.34
+VSS   South  2216.00     0.00 to 36.34
+VSS   North  720.00      1811.96 to 1833.30
+VSS   North  2176.00     1811.96 to 1833.30
+====  =====  ==========  ========================
+
+Note that this grid misses the current-density derate beside the outer
+taps in run route-7, where the cut outer bus sends part of a tap's
+current across the gap on the rows' Metal1 rails, and that the grid will
+change again.
+
+The figures that follow are those of run route-6, whose taps lay on the
+buses inside the die. Each of its taps is given in the following table
+with the current it carried, from the solve of ``make check-em-grid`` on
+the power of sign-off run 6 (161.43 mW for the ``workload`` run at the
+typical corner), and at 1.25 times that power.
 
 ====  =====  ==================  ============  =============
 Rail  Edge   Tap (x, y)          Current (mA)  1.25 x (mA)
@@ -475,21 +501,26 @@ only, so the chip grid connects at the taps and not to the block's straps.
 ============
 
 The block is delivered without metal fill. The kit's density rules are not
-run on the unfilled block, and chip integration fills it with the chip.
-The density of each metal layer in the final GDS is to be measured and
-given in the following table.
+run on the unfilled block, and chip integration fills every metal layer of
+the block's area with the chip, to the kit's density rules, keeping fill
+out of the tap approaches on TopMetal2. The density of each metal layer in
+the final GDS of run route-7 is given in the following table, from ``make
+metal-density`` (``scripts/metal_density.py``). Windows are the kit's, 800
+um square at a step of 400 um, clipped to the die. Every layer is below the
+kit's minimum over the die (35 % on Metal1 to Metal5, 25 % on TopMetal1 and
+TopMetal2), and most windows below the window minimum of 25 %.
 
-==========  ==========================  ============================
-Layer       Density of the final GDS    Measured by
-==========  ==========================  ============================
-Metal1      not yet measured
-Metal2      not yet measured
-Metal3      not yet measured
-Metal4      not yet measured
-Metal5      not yet measured
-TopMetal1   not yet measured
-TopMetal2   not yet measured
-==========  ==========================  ============================
+==========  ==========  ===============  ===============
+Layer       Die         Least window     Densest window
+==========  ==========  ===============  ===============
+Metal1      25.96 %     19.62 %          29.18 %
+Metal2      13.84 %     8.71 %           21.05 %
+Metal3      16.99 %     11.90 %          24.26 %
+Metal4      17.35 %     9.36 %           26.40 %
+Metal5      7.89 %      4.84 %           12.66 %
+TopMetal1   11.30 %     9.93 %           12.39 %
+TopMetal2   7.58 %      5.54 %           8.07 %
+==========  ==========  ===============  ===============
 
 9 What Was Not Checked
 ======================
@@ -511,7 +542,7 @@ The following was not checked, and the chip team must judge it.
   capacitance only, not net by net.
 - The tap currents come from the stand-in solve, not from sign-off's own
   current files, whose Metal1 currents are in doubt (section 5).
-- The metal density of the unfilled GDS was not measured, and no fill was
-  inserted or checked.
+- No fill was inserted, and the kit's density rules were not run on the
+  block (section 8 gives the unfilled densities).
 - Antenna effects of chip wires that end on the block's pins were not
   checked.

@@ -7,7 +7,9 @@ Procyon-TDEC Verification
 
 ``tdec`` is verified at its ports by the self-checking testbench
 ``tdec_tb``, which was written from the Procyon-TDEC Specification and the
-Procyon-TDEC Interface. It does not reach inside the design. It runs with
+Procyon-TDEC Interface. It does not reach inside the design, except that
+the ``bist_fault`` run forces two read bits of the kit's SRAM models
+(section 3.3). It runs with
 ``clk`` at 7.299 ns and ``tck`` at 40 ns, and every run reads one case file
 with the received symbols of its segments, its events (configuration words,
 resets, BIST runs, TAP operations, muted intervals, slow-equalizer holds and
@@ -62,7 +64,8 @@ from saved states does not decode every dibit correctly.
 2 Runs
 ======
 
-The ten runs are listed in the following table with what each shows.
+The eleven runs are listed in the following table with what each shows.
+The last, ``bist_fault``, is an extra bench (section 3.3).
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +112,10 @@ The ten runs are listed in the following table with what each shows.
        by a pass-0 sync right after. No level of a retired segment follows
        its retirement. A pass-0 sync word of channel 0 waits 11 cycles
        behind a full row queue, and its bytes still leave at t0 + D + i.
+   * - ``bist_fault``
+     - Two read bits forced wrong during a BIST run, one in each BIST
+       group. The status read through the TAP shows exactly their fail
+       bits, and a second run after the release shows none (section 3.3).
 
 The first nine runs printed ``BENCH PASS`` in the sign-off run at commit
 309624e (``signoff run --only lock,design,bench,coverage,mutants``). All ten
@@ -255,6 +262,13 @@ identifier: ``\g_buffer[7].u_sram.u_macro`` in ``10_final.v`` and
 ``1_synth.v``, and ``\u_g_buffer[7].u_sram.u_macro`` in the copy that the
 ``gatesim`` check flattens. A fault event that finds no macro fails the run.
 Note that this run reaches into the macro models, which no other run does.
+Sign-off's design check fails a bench that reaches inside the design (it
+named the two ``bind`` lines in the first attempt of sign-off run 7), so
+the run stands apart as an ``[[extra_bench]]`` of the sign-off
+configuration, the same testbench with the fault file added. The main
+bench keeps the other ten runs. An extra bench counts for coverage and
+mutants, but the bench and ``gatesim`` checks do not run it, and a release
+does not count it.
 
 All eleven runs printed ``BENCH PASS`` in the bench check of the run in
 ``build/tb-mut2/mutants``, and the ten earlier runs repeated their figures.
@@ -408,8 +422,8 @@ with what each has been run on so far.
    * - ``check-scan``
      - Every chain traced and shifted on the netlist
      - Chain 3 with a cut link
-     - Passed on the final netlists of runs route-4, route-5 and route-6,
-       with 8 chains of 1,607 or 1,608 registers and 3,472 shift cycles
+     - Passed on the final netlists of runs route-4 to route-7, with 8
+       chains of 1,607 or 1,608 registers and 3,472 shift cycles
    * - ``check-em``
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
@@ -421,7 +435,9 @@ with what each has been run on so far.
        route-5 with the currents of sign-off run 4, at 82.4 % in the
        same places, with every other layer and via under 18 %, and on
        that of run route-6 with sign-off run 6, at 83.6 %. Those currents
-       come from the grid model (section 4.1)
+       come from the grid model (section 4.1). Failed on the final
+       database of run route-7 with sign-off run 7 at 148.6 %, 463 pieces
+       over 60 %, beside the supply taps of the new grid
    * - ``check-em-grid``
      - The same limits on the sign-off run's power, solved by ngspice on
        OpenROAD's grid network without the standard cells' pin joints
@@ -430,7 +446,10 @@ with what each has been run on so far.
      - Passed on the final database of run route-5 with the power of
        sign-off run 4, at 27.3 % on Metal1 and under 19 % elsewhere, and
        on that of run route-6 with sign-off run 6, at 28.3 % on Metal1
-       and under 19 % elsewhere
+       and under 19 % elsewhere. Failed on the final database of run
+       route-7 with the power of sign-off run 7, at 115.2 % on Metal1 (311
+       pieces over 60 %) beside the taps, where the outer bus is cut for
+       the other rail's feed, and under 26 % on every other layer and via
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
@@ -439,21 +458,45 @@ with what each has been run on so far.
        taper at the root buffer's pin, and passed on the final databases
        of runs route-4 and route-5, where both trunk nets are 0.400 um
        wide and no other net uses TopMetal1 or TopMetal2, and on the
-       final database of run route-6 alike
+       final databases of runs route-6 and route-7 alike
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
      - Passed on the nine logs of the sign-off run at commit 309624e and
-       on the ten logs of sign-off runs 4 and 6 (runs route-5 and
-       route-6), with 336.5 positions and 18,656 + 828 = 19,484 <= 21,182
-       cycles
+       on the ten logs of sign-off runs 4, 6 and 7 (runs route-5,
+       route-6 and route-7), with 336.5 positions and 18,656 + 828 =
+       19,484 <= 21,182 cycles
    * - ``check-bist``
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
      - Window bank 2 with read bit 60 stuck at 0
      - Passed on the synthesized netlist and on the final netlists of
-       runs route-4, route-5 and route-6, with done seen 5,280 cycles
-       after Update-DR and every fail bit clear
+       runs route-4, route-5, route-6 and route-7, with done seen 5,280
+       cycles after Update-DR and every fail bit clear
+   * - ``check-floorplan-final``
+     - Die aspect, utilization within half a point of 53 %, macro
+       columns, halos, pin edges, chains, signal layers, and every supply
+       tap a TopMetal2 pin on the die edge whose straight path to the
+       edge crosses no other net
+     - Taps of run route-6 (``check-floorplan-taps-case``)
+     - Passed on the final DEF of run route-7 (1.6000:1, 53.2 %, eight
+       taps). The tap rule fails on the taps of run route-6 with 12
+       findings
+   * - ``check-mutants-equiv``
+     - Mutants 26, 103 and 105 equivalent to the RTL by induction
+       (section 3.4)
+     - A stream flag never reset
+     - Passed on the RTL of 309624e, run with the other checks of run
+       route-7: 26, 103 and 105 proved, at induction
+       depths 4, 3 and 1, in 190, 5 and 12 s
+   * - ``check-antenna-strict``
+     - The kit's antenna deck with credit for a diode only on the gate's
+       own net, every gate over 200 listed with its net, none over 220
+       (section 4.2)
+     - Excerpt of the report of run route-6 with a gate at 260.58
+     - Failed on the final GDS of run route-6 (10 gates over 220, worst
+       260.58). Passed on that of run route-7: 10 gate shapes over 200,
+       none over 220, worst 210.26
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.
@@ -470,8 +513,8 @@ domains and then works only through the TAP. A run must set done within
 cycles and leave the error status at 0x00. The failing case runs on
 ``1_synth.v`` with SRAM models that read one bit of window bank 2 as 0 and
 must report the fail bit of macro 14, so it reaches the fail path of the
-BIST compare in the memory wrappers, which the project testbench cannot. It
-builds in about two minutes. The SRAM models have no delays, so the run
+BIST compare in the memory wrappers, as the ``bist_fault`` run of the
+testbench does for two other macros. It builds in about two minutes. The SRAM models have no delays, so the run
 shows the function of the BIST and the TAP, and their timing is left to the
 ``bist`` mode of sign-off.
 

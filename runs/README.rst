@@ -29,8 +29,10 @@ route-3     309624e  global route after repair       -0.03       -0.03        0.
 route-4     309624e  GDS, sign-off run 3             -0.238      -0.238       +0.057  0                0    51.7 %, 93,111 cells
 route-5     309624e  GDS, sign-off run 4             +0.184      0            +0.057  0                0    51.8 %, 93,283 cells
 route-6     309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +0.065  0                0    51.7 %, 92,800 cells
+place-11    309624e  global placement                -2.19       -274.59      n/r     n/r              n/r  core 5.275 mm2, pin stand-ins
+route-7     309624e  GDS, sign-off run 7 (PASS)      +0.205      0            +0.062  0                0    53.2 %, 94,687 cells
 ==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
-n/r: not reached in that run. The figures of route-4 to route-6 are sign-off's, at
+n/r: not reached in that run. The figures of route-4 to route-7 are sign-off's, at
 the slow corner for setup and the fast corner for hold, on the extracted
 final database; its record gives the rest.
