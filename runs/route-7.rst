@@ -320,12 +320,23 @@ Metal1 101.5 %, 0.2030 mA, 0.20 um      VDD (2185.85, 59.74)
 Metal1 86.1 %, 0.3790 mA, 0.44 um       VDD rail y 15.12, x 2202 to 2219
 ======================================  ====================================
 
-The cure is in the grid: a gap must not stand where the bus carries a
-tap's current. The other rail's feeds can pass the outer bus where its
-current is least, midway between its two taps or beyond its ends, or the
-outer bus can end short of them. That needs the power grid stage again
-and so a new run from the floorplan. It was not done in this session, and
-the item is open in ``signoff/pending`` with these figures.
+The cure is in the grid: no gap may stand where the outer bus carries a
+tap's current. One way was tried on a copy of the final database, with
+the power of sign-off run 7 and the same sources. The outer buses were
+made whole again over the gaps, and each inner tap became a TopMetal2 pad
+in the die margin, 20 x 9.34 um, joined to its inner bus by a TopMetal1
+strip under the outer bus, 14.6 to 20 um wide between the other rail's
+straps, with TopVia2 cuts at both ends. The stand-in solve then read
+44.5 % on Metal1, 22.3 % on TopMetal1 and 18.7 % on TopMetal2, but 219.5 %
+in single TopVia2 cuts of two pads. Those two pads straddle a TopMetal1
+strap of the other rail, so their strips cover only half the pad (12 cuts
+against 27 where the pad lies between the straps), and the cuts nearest
+the source take up to 21.95 mA. A pad centred on a strap of its own rail,
+with a strip as wide as the space between the other rail's straps, would give
+each pad about 40 cuts. That grid needs the power grid stage again and so
+a new run from the floorplan. It was not built in this session, and the
+item is open in ``signoff/pending`` with the figures above. The trial
+script is not part of the flow.
 
 9 Not Run or Open
 =================
