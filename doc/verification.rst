@@ -268,7 +268,10 @@ the run stands apart as an ``[[extra_bench]]`` of the sign-off
 configuration, the same testbench with the fault file added. The main
 bench keeps the other ten runs. An extra bench counts for coverage and
 mutants, but the bench and ``gatesim`` checks do not run it, and a release
-does not count it.
+does not count it. On the final netlist of run route-7 it was run by hand,
+with the ``gatesim`` check's own Verilator command for sign-off run 7 and
+the fault file added, and printed ``BENCH PASS`` from three random starts
+and from all ones.
 
 All eleven runs printed ``BENCH PASS`` in the bench check of the run in
 ``build/tb-mut2/mutants``, and the ten earlier runs repeated their figures.

@@ -345,9 +345,11 @@ script is not part of the flow.
   signoff/tdec-extra-rules.toml --only drc``, output
   ``build/signoff-extra-r7``) were started as soon as the GDS existed,
   at three cores, and had not finished when this record was written.
-- The ``bist_fault`` run on the final netlist: sign-off's ``gatesim``
-  check does not run an extra bench, and the run was not repeated on the
-  netlist of route-7 by hand.
+- The ``bist_fault`` run on the final netlist is not part of sign-off,
+  whose ``gatesim`` check does not run an extra bench. It was run by hand
+  on the flattened final netlist of sign-off run 7, built with the
+  check's own Verilator command and the fault file added, and printed
+  ``BENCH PASS`` from three random starts and from all ones.
 - The extraction script's fast-corner SPEF held 0.786 times the nominal
   capacitance in this run's ECO and fix stages (corrected in commit
   2642a38, after the run). Sign-off extracted on its own and is not
