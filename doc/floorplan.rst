@@ -237,35 +237,39 @@ without that model's pin joints, the worst Metal1 share on run route-5 is
 Each edge has two buses, 5 um apart, with VDD outside on the south edge
 and VSS outside on the north edge. A tap is a TopMetal2 feed 20 um wide
 from the die edge to the far side of its bus, and the feed is also the
-pin. The outer bus's feeds land on it from the die margin. The inner
-bus's feeds pass the outer bus through gaps of 30 um cut into it, and the
-outer bus's TopVia2 arrays in a gap are removed with it. A chip wire on
-TopMetal2 then reaches every tap straight from the die edge without
-crossing the other rail, which the earlier taps on the inner buses did
-not allow. The pieces of a cut bus stay joined through the TopMetal1
-straps below them. The buses were kept, rather than feeding the straps
-directly, because they spread each tap's current over many TopVia2 arrays.
+pin. The outer bus's feeds land on it from the die margin, at a quarter
+and three quarters of the core width. The inner bus's feeds pass the
+outer bus through gaps of 30 um cut into it, 40 um either side of the
+middle, and the outer bus's TopVia2 arrays in a gap are removed with it.
+A chip wire on TopMetal2 then reaches every tap straight from the die edge
+without crossing the other rail, which the earlier taps on the inner
+buses did not allow. The pieces of a cut bus stay joined through the
+TopMetal1 straps below them. The buses were kept, rather than feeding the
+straps directly, because they spread each tap's current over many TopVia2
+arrays.
 
-This grid misses the current-density derate beside the outer taps (run
-route-7). Each gap stands 25 um from the centre of an outer tap, so the
-part of the tap's current that runs along the bus towards the gap drops
-to the TopMetal1 straps and crosses the gap on the Metal1 rails of the
-rows below. The solve without pin joints puts 0.379 mA in such a rail,
-86.1 % of the limit, and 115.2 % in a rail stub at a cell pin there, at
-1.25 times 162.1 mW. The gaps must move to where the outer bus carries no
-tap current, midway between its two taps or beyond its ends.
+The gaps lie midway between the outer taps because the outer bus carries
+almost no current there. Run route-7 had each gap 25 um from the centre of
+an outer tap, and the part of the tap's current that ran along the bus
+towards the gap crossed it on the Metal1 rails of the rows below: 0.379
+mA in a rail, 86.1 % of the derated limit, and 115.2 % in a rail stub at a
+cell pin, at 1.25 times 162.1 mW. With the gaps moved to the middle on a
+copy of that run's final database, the same solve read 46.0 % on Metal1,
+12.1 % on TopVia2 and 20.2 % on TopMetal2. A TopMetal1 strip under the
+outer bus in place of the gaps was tried as well and left single TopVia2
+cuts at the pads over the limit. No full run has built the middle gaps
+yet.
 
-Each pair of feeds stands 20 um on either side of a quarter and three
-quarters of the core width, as given in the following table. The
-sign-off configuration feeds each rail at the middle of each feed's part
-in the die margin, where the chip wire lands, and the floorplan check
-holds both to the pins.
+The taps are given in the following table. The sign-off configuration
+feeds each rail at the middle of each feed's part in the die margin,
+where the chip wire lands, and the floorplan check holds both to the
+pins.
 
 ====  ====================================  ====================================
 Rail  South taps (x in um, y from 0.00)     North taps (x in um, y to 1833.30)
 ====  ====================================  ====================================
-VDD   720.00, 2176.00, to 21.34 (outer)     760.00, 2216.00, from 1796.96 (inner)
-VSS   760.00, 2216.00, to 36.34 (inner)     720.00, 2176.00, from 1811.96 (outer)
+VDD   740.00, 2196.00, to 21.34 (outer)     1428.00, 1508.00, from 1796.96 (inner)
+VSS   1428.00, 1508.00, to 36.34 (inner)    740.00, 2196.00, from 1811.96 (outer)
 ====  ====================================  ====================================
 
 7 Scan

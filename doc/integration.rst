@@ -377,8 +377,11 @@ VSS   North  2176.00     1811.96 to 1833.30
 
 Note that this grid misses the current-density derate beside the outer
 taps in run route-7, where the cut outer bus sends part of a tap's
-current across the gap on the rows' Metal1 rails, and that the grid will
-change again.
+current across the gap on the rows' Metal1 rails. The power grid stage
+now puts the outer taps at a quarter and three quarters of the core width
+(740.00 and 2196.00) and the inner bus's taps 40 um either side of the
+middle (1428.00 and 1508.00), which no full run has built yet, so the
+positions in the table will change with the next run.
 
 The figures that follow are those of run route-6, whose taps lay on the
 buses inside the die. Each of its taps is given in the following table

@@ -81,7 +81,7 @@ STRAP_TM2_WIDTH     = 2.2
 STRAP_TM2_PITCH     = 75.6
 BUS_TM2_WIDTH       = 10.0
 TAP_WIDTH           = 20.0
-TAP_OFFSET          = 20.0
+TAP_OFFSET          = 40.0
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -82,11 +82,14 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Each rail has two taps on the north and two on the south edge, each a
-# TopMetal2 feed from the die edge to its own bus, beside a quarter and
-# three quarters of the width. The inner bus's feed passes the outer bus
-# through a gap cut into it, and the outer bus's vias in the gap go with
-# it, so that a chip wire on TopMetal2 reaches every tap without crossing
-# the other rail.
+# TopMetal2 feed from the die edge to its own bus. The outer bus's taps
+# stand at a quarter and three quarters of the width. The inner bus's feeds
+# pass the outer bus through gaps cut into it midway between those taps,
+# where the outer bus carries almost no current, and the outer bus's vias
+# in the gaps go with it, so that a chip wire on TopMetal2 reaches every tap
+# without crossing the other rail. Gaps cut beside the outer taps sent the
+# taps' current across them on the Metal1 rails below, at up to 115 % of
+# the derated limit (run route-7).
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set die_y1 [dbu [[$block getDieArea] yMax]]
 set tap_half [expr {$::env(TAP_WIDTH) / 2.0}]
@@ -128,10 +131,10 @@ foreach edge {south north} {
 
   # Feeds from the die edge to the far side of each bus
   set feeds {}
-  foreach fraction {0.25 0.75} {
-    set quarter [expr {4.0 * round(($core_x0 + $fraction * $width) / 4.0)}]
-    set x_outer [expr {$quarter - $tap_offset}]
-    set x_inner [expr {$quarter + $tap_offset}]
+  set middle [expr {4.0 * round(($core_x0 + 0.5 * $width) / 4.0)}]
+  foreach fraction {0.25 0.75} side {-1 1} {
+    set x_outer [expr {4.0 * round(($core_x0 + $fraction * $width) / 4.0)}]
+    set x_inner [expr {$middle + $side * $tap_offset}]
     if {$edge eq "south"} {
       lappend feeds [list $outer_net $outer_swire $x_outer 0.0 $outer_y1]
       lappend feeds [list $inner_net $inner_swire $x_inner 0.0 $inner_y1]

@@ -334,9 +334,18 @@ against 27 where the pad lies between the straps), and the cuts nearest
 the source take up to 21.95 mA. A pad centred on a strap of its own rail,
 with a strip as wide as the space between the other rail's straps, would give
 each pad about 40 cuts. That grid needs the power grid stage again and so
-a new run from the floorplan. It was not built in this session, and the
-item is open in ``signoff/pending`` with the figures above. The trial
-script is not part of the flow.
+a new run from the floorplan.
+
+A second trial on the same copy kept the outer taps and moved the inner
+bus's feeds, with their gaps, to 40 um either side of the middle of each
+edge, where the outer bus carries almost no current between its two
+taps. The stand-in then passed: 46.0 % on Metal1, 12.1 % on TopVia2,
+15.3 % on TopMetal1 and 20.2 % on TopMetal2, no piece over 60 %. The power
+grid stage now places the inner feeds so (commit after this record's
+figures), and the sign-off configuration's sources moved with them. No
+full run has built that grid yet, so the item stays open in
+``signoff/pending`` with the figures of run route-7. The trial scripts are
+not part of the flow.
 
 9 Not Run or Open
 =================

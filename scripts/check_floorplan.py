@@ -410,10 +410,13 @@ def check_pins(design, config, sizes, report, core):
             for layer, x0, y0, x1, y1 in pin["shapes"]:
                 x = (x0 + x1) / 2 - core[0]
                 y = (y0 + y1) / 2
-                quarter = min(abs(x - f * (core[2] - core[0])) for f in (0.25, 0.75))
+                width = core[2] - core[0]
+                quarter = min(abs(x - f * width) for f in (0.25, 0.75))
+                middle = abs(x - 0.5 * width)
                 edge = min(abs(y - die[1]), abs(die[3] - y))
-                if layer != "TopMetal2" or quarter > 30.0 or edge > 60.0:
-                    report.fail("pins", f"supply tap {name} on {layer} at {x0:.1f} {y0:.1f} is not beside a quarter of the width on the north or south edge")
+                if layer != "TopMetal2" or (quarter > 30.0 and middle > 60.0) or edge > 60.0:
+                    report.fail("pins", f"supply tap {name} on {layer} at {x0:.1f} {y0:.1f} is neither beside a quarter "
+                                "of the width nor near the middle of the north or south edge")
             continue
         sides = pin_side(pin["shapes"], die)
         want = "west" if WEST.match(name) else "east" if EAST.match(name) else "south" if SOUTH.match(name) else None

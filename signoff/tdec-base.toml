@@ -122,13 +122,14 @@ reason = "the fail bits are held while done is high and are captured only under 
 
 # The four TopMetal2 taps of each rail, two on the north and two on the
 # south edge, each fed where the chip wire lands on it, halfway between the
-# die edge and the core
+# die edge and the core. The outer bus's taps stand at a quarter and three
+# quarters of the width, the inner bus's 40 um either side of the middle.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 720.0, 5.67], ["TopMetal2", 2176.0, 5.67],
-               ["TopMetal2", 760.0, 1827.63], ["TopMetal2", 2216.0, 1827.63]]
-sources.VSS = [["TopMetal2", 760.0, 5.67], ["TopMetal2", 2216.0, 5.67],
-               ["TopMetal2", 720.0, 1827.63], ["TopMetal2", 2176.0, 1827.63]]
+sources.VDD = [["TopMetal2", 740.0, 5.67], ["TopMetal2", 2196.0, 5.67],
+               ["TopMetal2", 1428.0, 1827.63], ["TopMetal2", 1508.0, 1827.63]]
+sources.VSS = [["TopMetal2", 1428.0, 5.67], ["TopMetal2", 1508.0, 5.67],
+               ["TopMetal2", 740.0, 1827.63], ["TopMetal2", 2196.0, 1827.63]]
 
 
 # ----------------------------------------------------------------------------
