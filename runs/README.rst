@@ -31,8 +31,11 @@ route-5     309624e  GDS, sign-off run 4             +0.184      0            +0
 route-6     309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +0.065  0                0    51.7 %, 92,800 cells
 place-11    309624e  global placement                -2.19       -274.59      n/r     n/r              n/r  core 5.275 mm2, pin stand-ins
 route-7     309624e  GDS, sign-off run 7 (PASS)      +0.205      0            +0.062  0                0    53.2 %, 94,687 cells
+taps-1      309624e  grid trials on route-7's final  n/r         n/r          n/r     n/r              n/r  Metal1 46.0 %, middle gaps
 ==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 are sign-off's, at
 the slow corner for setup and the fast corner for hold, on the extracted
-final database; its record gives the rest.
+final database; its record gives the rest. The taps-1 trials changed
+only the supply taps of a copy of route-7's final database and are given in
+section 8 of route-7's record.
