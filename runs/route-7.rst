@@ -350,10 +350,11 @@ not part of the flow.
 9 Not Run or Open
 =================
 
-- The kit's extra DRC rules on the final GDS (``signoff run
-  signoff/tdec-extra-rules.toml --only drc``, output
-  ``build/signoff-extra-r7``) were started as soon as the GDS existed,
-  at three cores, and had not finished when this record was written.
+- The kit's extra DRC rules are not part of the full run. On the final GDS
+  (``signoff run signoff/tdec-extra-rules.toml --only drc -j 3``, output
+  ``build/signoff-extra-r7``), started as soon as the GDS existed, they
+  passed in 94 minutes (``PASS  drc  3 of 3 items passed, 5624 s``), with
+  the macros as black boxes and density not checked.
 - The ``bist_fault`` run on the final netlist is not part of sign-off,
   whose ``gatesim`` check does not run an extra bench. It was run by hand
   on the flattened final netlist of sign-off run 7, built with the
@@ -364,3 +365,6 @@ not part of the flow.
   2642a38, after the run). Sign-off extracted on its own and is not
   affected.
 - Current density, as in section 8.
+- ``make views`` was not run on this database, and no metal fill was
+  inserted (the unfilled densities are in the integration notes,
+  section 8).
