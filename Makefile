@@ -11,6 +11,7 @@ SHELL       := /bin/bash
 BUILD       ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
 SIGNOFF_CFG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 PYTHON      ?= python3
 OPENROAD    ?= openroad -no_init -no_splash -exit
 YOSYS       ?= yosys
@@ -24,7 +25,7 @@ SDC_FILES        = $(wildcard flow/sdc/*.sdc)
 export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
-.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff \
+.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff signoff-checks \
         check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-placed-case macro-pins path-tables early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -169,7 +170,7 @@ macro-pins: $(BUILD)/4_gplace.odb
 
 # Ten worst setup paths at the slow corner and hold paths at the fast
 # corner of a sign-off run, as tables for the run record
-PATHS_SIGNOFF ?= build/signoff
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
 PATHS_MODE    ?= func
 
 path-tables:

@@ -136,9 +136,30 @@ layout-picture: $(BUILD)/10_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off on the final database, then the project's own checks,
-# some of which read the sign-off run's current files and bench logs. Every
-# check runs even when one fails (check-em does, see signoff/pending).
+# The whole sign-off on the final database, with its figures recorded in
+# runs/signoff.csv, then the project's own checks, some of which read the
+# sign-off run's current files, bench logs and gate-level build, and the
+# path tables and layout picture of the run record. The kit's extra DRC
+# rules run on the final GDS in the background from the start. Every check
+# runs even when one fails, and the target fails if any of them did.
+SIGNOFF_JOBS   ?= 10
+EXTRA_DRC_CFG  ?= signoff/$(DESIGN)-extra-rules.toml
+EXTRA_DRC_OUT  ?= build/signoff-extra/$(DESIGN)
+EXTRA_DRC_JOBS ?= 3
+SIGNOFF_CHECKS_JOBS ?= 3
+
 signoff: $(BUILD)/10_final.gds
-	signoff run $(SIGNOFF_CFG)
-	$(MAKE) -k checks
+	@mkdir -p $(CHECKS)
+	rc=0; \
+	signoff run $(EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_OUT) > $(CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || rc=1; \
+	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) signoff-checks || rc=1; \
+	$(MAKE) -k path-tables layout-picture || rc=1; \
+	wait $$drc || rc=1; \
+	tail -n 4 $(CHECKS)/extra_drc.log; \
+	grep -q '^PASS  drc' $(CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(CHECKS)/extra_drc.log"; rc=1; }; \
+	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff.log || { echo "FAIL: sign-off did not end SIGNOFF PASS"; rc=1; }; \
+	exit $$rc
+
+# Every own check on the final layout and the sign-off run's results
+signoff-checks: checks check-bist-fault check-antenna-strict metal-density

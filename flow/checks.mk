@@ -8,23 +8,24 @@ OPENROAD_PYTHON ?= openroad -python -no_init -no_splash
 XPROP_DESIGN    ?= $(DESIGN_JSON)
 SCAN_NETLIST    ?= $(BUILD)/10_final.v
 EM_DB           ?= $(BUILD)/10_final.odb
-EM_IR_DIR       ?= build/signoff/$(DESIGN)/ir
-EM_POWER        ?= build/signoff/$(DESIGN)/power/instances.tsv
+EM_IR_DIR       ?= $(SIGNOFF_OUT)/ir
+EM_POWER        ?= $(SIGNOFF_OUT)/power/instances.tsv
 NGSPICE         ?= ngspice
 TRUNK_DB        ?= $(BUILD)/10_final.odb
-LATENCY_LOGS    ?= build/signoff/$(DESIGN)/bench
+LATENCY_LOGS    ?= $(SIGNOFF_OUT)/bench
 BIST_NETLIST    ?= $(BUILD)/10_final.v
+BIST_FAULT_GATESIM ?= $(SIGNOFF_OUT)/gatesim/final
 
 .PHONY: checks checks-cases \
         check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist \
         check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
-        check-bist-case
+        check-bist-case check-bist-fault check-bist-fault-case
 
 checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final \
         check-mutants-equiv
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
-              check-bist-case check-antenna-strict-case check-mutants-equiv-case
+              check-bist-case check-bist-fault-case check-antenna-strict-case check-mutants-equiv-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -142,3 +143,25 @@ check-bist-case:
 	  cat $(CHECKS)/bist_case.log; echo "check_bist.py passed a macro with a stuck bit"; exit 1; \
 	fi
 	grep 'FAIL: macro 14 (window bank 2, g_bank\[2\])' $(CHECKS)/bist_case.log
+
+# ----------------------------------------------------------------------------
+# Memory faults on the final netlist
+# ----------------------------------------------------------------------------
+
+# Sign-off's gate-level simulation runs the main bench only. This builds
+# its flattened final netlist and SRAM models again with the fault modules
+# of the bist_fault run added, and runs that test from four starts.
+check-bist-fault:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/bist_fault_netlist.py $(BIST_FAULT_GATESIM) --out $(CHECKS)/bist_fault 2>&1 \
+	  | tee $(CHECKS)/bist_fault.log
+
+# Sign-off's own gate-level bench has no forced bits: the test must then
+# find no failing macro and fail
+check-bist-fault-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/bist_fault_netlist.py $(BIST_FAULT_GATESIM) --out $(CHECKS)/bist_fault_case \
+	    --bench $(BIST_FAULT_GATESIM)/obj/bench > $(CHECKS)/bist_fault_case.log 2>&1; then \
+	  cat $(CHECKS)/bist_fault_case.log; echo "bist_fault_netlist.py passed a bench without forced bits"; exit 1; \
+	fi
+	grep 'BIST status 00002 reports failing macros 0000, expected 0840' $(CHECKS)/bist_fault_case.log
