@@ -162,4 +162,4 @@ signoff: $(BUILD)/10_final.gds
 	exit $$rc
 
 # Every own check on the final layout and the sign-off run's results
-signoff-checks: checks check-bist-fault check-antenna-strict metal-density
+signoff-checks: checks check-bist-fault check-bist-fault-case check-antenna-strict metal-density

@@ -25,7 +25,7 @@ checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency 
         check-mutants-equiv
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
-              check-bist-case check-bist-fault-case check-antenna-strict-case check-mutants-equiv-case
+              check-bist-case check-antenna-strict-case check-mutants-equiv-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -157,7 +157,8 @@ check-bist-fault:
 	  | tee $(CHECKS)/bist_fault.log
 
 # Sign-off's own gate-level bench has no forced bits: the test must then
-# find no failing macro and fail
+# find no failing macro and fail. It needs a sign-off run's gate-level
+# build, so it runs in make signoff, not with checks-cases.
 check-bist-fault-case:
 	@mkdir -p $(CHECKS)
 	if $(PYTHON) scripts/bist_fault_netlist.py $(BIST_FAULT_GATESIM) --out $(CHECKS)/bist_fault_case \
