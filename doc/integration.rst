@@ -222,37 +222,37 @@ along its edge in um from the block's lower-left corner.
 =====  ====================================  =========  ======  ==================  =========
 Edge   Pins in order                         Direction  Layer   Positions (um)      Clock
 =====  ====================================  =========  ======  ==================  =========
-West   ``fb_data[0]`` to ``fb_data[22]``     output     Metal3  789.60 to 863.52    clk
-West   ``fb_valid[0]``                       output     Metal3  866.88              clk
-West   ``in_ready``                          output     Metal3  870.24              clk
-West   ``in_valid``                          input      Metal3  873.60              clk
-West   ``in_data[0]`` to ``in_data[15]``     input      Metal3  876.96 to 927.36    clk
-West   ``clk``                               input      Metal3  930.72              clock clk
-West   ``rst_n``                             input      Metal3  934.08              async
-West   ``in_data[16]`` to ``in_data[31]``    input      Metal3  937.44 to 987.84    clk
-West   ``fb_valid[1]``                       output     Metal3  991.20              clk
-West   ``fb_data[23]`` to ``fb_data[45]``    output     Metal3  994.56 to 1068.48   clk
-East   ``out_valid[0]``                      output     Metal3  863.52              clk
-East   ``out_first[0]``                      output     Metal3  866.88              clk
-East   ``out_data[0]`` to ``out_data[7]``    output     Metal3  870.24 to 893.76    clk
-East   ``out_valid[1]``                      output     Metal3  897.12              clk
-East   ``out_first[1]``                      output     Metal3  900.48              clk
-East   ``out_data[8]`` to ``out_data[15]``   output     Metal3  903.84 to 927.36    clk
-East   ``out_valid[2]``                      output     Metal3  930.72              clk
-East   ``out_first[2]``                      output     Metal3  934.08              clk
-East   ``out_data[16]`` to ``out_data[23]``  output     Metal3  937.44 to 960.96    clk
-East   ``out_valid[3]``                      output     Metal3  964.32              clk
-East   ``out_first[3]``                      output     Metal3  967.68              clk
-East   ``out_data[24]`` to ``out_data[31]``  output     Metal3  971.04 to 994.56    clk
-South  ``scan_in[0]`` to ``scan_in[7]``      input      Metal2  1444.80 to 1468.32  clk
-South  ``scan_en``                           input      Metal2  1471.68             clk
-South  ``test_mode``                         input      Metal2  1475.04             clk
-South  ``trst_n``                            input      Metal2  1478.40             async
-South  ``tck``                               input      Metal2  1481.76             clock tck
-South  ``tms``                               input      Metal2  1485.12             tck
-South  ``tdi``                               input      Metal2  1488.48             tck
-South  ``tdo``                               output     Metal2  1491.84             tck fall
-South  ``scan_out[0]`` to ``scan_out[7]``    output     Metal2  1495.20 to 1518.72  clk
+West   ``fb_data[0]`` to ``fb_data[22]``     output     Metal3  776.16 to 850.08    clk
+West   ``fb_valid[0]``                       output     Metal3  853.44              clk
+West   ``in_ready``                          output     Metal3  856.80              clk
+West   ``in_valid``                          input      Metal3  860.16              clk
+West   ``in_data[0]`` to ``in_data[15]``     input      Metal3  863.52 to 913.92    clk
+West   ``clk``                               input      Metal3  917.28              clock clk
+West   ``rst_n``                             input      Metal3  920.64              async
+West   ``in_data[16]`` to ``in_data[31]``    input      Metal3  924.00 to 974.40    clk
+West   ``fb_valid[1]``                       output     Metal3  977.76              clk
+West   ``fb_data[23]`` to ``fb_data[45]``    output     Metal3  981.12 to 1055.04   clk
+East   ``out_valid[0]``                      output     Metal3  850.08              clk
+East   ``out_first[0]``                      output     Metal3  853.44              clk
+East   ``out_data[0]`` to ``out_data[7]``    output     Metal3  856.80 to 880.32    clk
+East   ``out_valid[1]``                      output     Metal3  883.68              clk
+East   ``out_first[1]``                      output     Metal3  887.04              clk
+East   ``out_data[8]`` to ``out_data[15]``   output     Metal3  890.40 to 913.92    clk
+East   ``out_valid[2]``                      output     Metal3  917.28              clk
+East   ``out_first[2]``                      output     Metal3  920.64              clk
+East   ``out_data[16]`` to ``out_data[23]``  output     Metal3  924.00 to 947.52    clk
+East   ``out_valid[3]``                      output     Metal3  950.88              clk
+East   ``out_first[3]``                      output     Metal3  954.24              clk
+East   ``out_data[24]`` to ``out_data[31]``  output     Metal3  957.60 to 981.12    clk
+South  ``scan_in[0]`` to ``scan_in[7]``      input      Metal2  1428.00 to 1451.52  clk
+South  ``scan_en``                           input      Metal2  1454.88             clk
+South  ``test_mode``                         input      Metal2  1458.24             clk
+South  ``trst_n``                            input      Metal2  1461.60             async
+South  ``tck``                               input      Metal2  1464.96             clock tck
+South  ``tms``                               input      Metal2  1468.32             tck
+South  ``tdi``                               input      Metal2  1471.68             tck
+South  ``tdo``                               output     Metal2  1475.04             tck fall
+South  ``scan_out[0]`` to ``scan_out[7]``    output     Metal2  1478.40 to 1501.92  clk
 =====  ====================================  =========  ======  ==================  =========
 
 .. pin-order end

@@ -8,16 +8,16 @@ tdec,bench_line_lag_cycles,4
 tdec,bench_resend_start_cycles,51
 tdec,bench_resend_wait_cycles,9
 tdec,bench_rule5_waits,0
-tdec,cell_area_um2,1.58233e+06
+tdec,cell_area_um2,1.58183e+06
 tdec,core_area_um2,5.27455e+06
 tdec,die_area_um2,5.37758e+06
 tdec,excepted_endpoints,7600
 tdec,exceptions,19
-tdec,hold_slack_ns,0.061554
+tdec,hold_slack_ns,0.061785
 tdec,max_delays_ns,7.299
 tdec,period_ns,7.299
-tdec,power_mw,162.085
-tdec,setup_slack_ns,0.204883
+tdec,power_mw,162.074
+tdec,setup_slack_ns,0.194055
 tdec,synth_cells,133717
 tdec,timed_endpoints,115874
-tdec,wire_length_um,6.43927e+06
+tdec,wire_length_um,6.43898e+06

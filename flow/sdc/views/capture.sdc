@@ -43,9 +43,9 @@ set_load 0.020 [all_outputs]
 
 # Port budgets count from the clock at these registers, which sign-off
 # took as nearest the mean arrival of all registers at the slow corner in
-# the final layout of run route-6. Another layout has its own.
-set core_reference [get_pins {u_iw_writer.g_buffer[4].half_row[3]$_DFFE_PP_/CLK}]
-set test_reference [get_pins {u_tap_controller.data_shift[24]$_DFFE_PP_/CLK}]
+# the final layout of run release-1.0. Another layout has its own.
+set core_reference [get_pins {g_decoder[0].u_dec_core.u_app.group[46]$_DFF_P_/CLK}]
+set test_reference [get_pins {u_tap_controller.u_status_sync.first_stage[0]$_DFF_PN0_/CLK}]
 
 # ----------------------------------------------------------------------------
 # clk: equalizer on the west edge
