@@ -257,8 +257,9 @@ cell pin, at 1.25 times 162.1 mW. With the gaps moved to the middle on a
 copy of that run's final database, the same solve read 46.0 % on Metal1,
 12.1 % on TopVia2 and 20.2 % on TopMetal2. A TopMetal1 strip under the
 outer bus in place of the gaps was tried as well and left single TopVia2
-cuts at the pads over the limit. No full run has built the middle gaps
-yet.
+cuts at the pads over the limit. Run release-1.0 built the middle gaps
+from the floorplan, and the same solve on its final database read 35.4 %
+on Metal1 and 19.8 % on TopMetal2, the worst of the other layers.
 
 The taps are given in the following table. The sign-off configuration
 feeds each rail at the middle of each feed's part in the die margin,

@@ -9,11 +9,9 @@ the west edge and the Reed-Solomon decoders on the east edge. The clock and
 reset pins are on the west edge, the test pins on the south edge, and the
 north edge holds only supply taps.
 
-Run route-7 and its sign-off run 7 rebuilt the block with a smaller
-outline and a new supply grid, whose taps are given in section 5. The
-other figures in these notes, and the views, come from the final database
-of run route-6 and its sign-off run 6 unless a section names another
-source, since ``make views`` was not yet run on route-7.
+The views and the figures in these notes are those of release 1.0: the
+final database of run release-1.0, built from a clean checkout, its
+sign-off run 8 and ``make views`` on both, at commit d65eec4.
 
 1 Views
 =======
@@ -98,39 +96,28 @@ lies in its approach. The taps are found by query, as the pins of the
 block's supply terminals, and each rail must have two taps on the south
 and two on the north edge.
 
-The final database of run route-6 fails this check with 12 findings, so
-no abstract of it is delivered. All 147 signal pins pass. The eight taps
-lie on the edge buses inside the die, 11.34 um from the edge for the outer
-bus (``VDD`` south, ``VSS`` north) and 26.34 um for the inner bus
-(``VSS`` south, ``VDD`` north). The approach of each inner-bus tap crosses
-the other rail's outer bus on TopMetal2 (``VSS`` tap at 734.00 to
-754.00 um: the approach from the south edge crosses ``VDD`` at y 11.34 to
-21.34 um). Such a tap cannot be reached from outside the block.
+The abstract of run release-1.0 passes this check for all 147 signal
+pins and all eight taps. Each tap is a TopMetal2 feed from the die edge
+through a gap in the other rail's outer bus where it needs one, and the
+obstruction of the outer bus leaves that gap open. The failing case
+(``tests/cases/views_tap_behind_bus.def``) holds both kinds of tap: its
+north taps reach the edge through such gaps and pass, and its south
+``VSS`` taps lie behind the ``VDD`` bus, as in an earlier grid, and fail.
 
-The new grid feeds every tap from the die edge, with a gap in the outer
-bus where the inner rail's feed passes. On a global-routed database with
-that grid (stage ``8_groute``, not yet a numbered run) the check passes
-for all eight taps and all 147 signal pins. The south ``VDD`` bus there
-ends 5 um either side of each ``VSS`` feed, and its obstruction leaves
-that gap open. The failing case (``tests/cases/views_tap_behind_bus.def``)
-holds both kinds of tap. Its north taps reach the edge through such gaps
-and pass, and its south ``VSS`` taps lie behind the ``VDD`` bus and fail.
-
-The share of the die that each layer's obstruction covers in the abstract
-of run route-6, as written to the work folder, is given in the following
-table. TopMetal2 is given before the tap approaches were cut, because the
-cut through the ``VDD`` bus at the inner taps does not match that layout.
+The share of the die that each layer's obstruction covers in the
+delivered abstract is given in the following table, as the union of the
+layer's obstruction rectangles over the die area.
 
 ==========  ==============  =====================================
 Layer       Die covered     Shapes
 ==========  ==============  =====================================
-Metal1      97.5 %          rails, cell pins, macro obstructions
-Metal2      85.9 %          signal wires, macro obstructions
-Metal3      83.5 %          signal wires, macro obstructions
-Metal4      81.9 %          signal wires, macro obstructions
-Metal5      59.2 %          signal wires, macro supply stripes
+Metal1      97.4 %          rails, cell pins, macro obstructions
+Metal2      83.8 %          signal wires, macro obstructions
+Metal3      84.5 %          signal wires, macro obstructions
+Metal4      79.8 %          signal wires, macro obstructions
+Metal5      59.7 %          signal wires, macro supply stripes
 TopMetal1   11.3 %          straps, 2.2 um, 16.8 um apart
-TopMetal2   7.4 %           straps, 2.2 um, 75.6 um pitch, buses
+TopMetal2   7.5 %           straps, 2.2 um, 75.6 um pitch, buses
 ==========  ==============  =====================================
 
 1.3 Timing Models
@@ -140,10 +127,9 @@ Each Liberty model is written in an OpenROAD session that loads only the
 libraries of its corner and that corner's SPEF. With both corners loaded,
 the fast model took the clock-to-output of the slow corner, which would
 hide a hold miss at the chip level. The session fails when its constraints
-read with a warning or a driven net with a load lacks parasitics. On
-run route-6 the 757 drivers without parasitics were the clock tree's
-dummy loads and the reserved input ``in_data[30]``, none of which drives a
-load.
+read with a warning or a driven net with a load lacks parasitics. In
+release 1.0 every driver with a load has parasitics, and 791 drivers have
+no load.
 
 The models are made in the functional mode (``test_mode`` and ``scan_en``
 at 0, the BIST idle) with ``flow/sdc/views/model.sdc``. Their inputs have
@@ -175,10 +161,10 @@ sign-off limits.
 The port budgets count from the clock at a reference register, as in
 sign-off, where they count from the mean clock arrival at the registers.
 The SDC names as reference the register that sign-off took as nearest the
-mean at the slow corner of run route-6, which is
-``u_iw_writer.g_buffer[4].half_row[3]$_DFFE_PP_`` for ``clk`` and
-``u_tap_controller.data_shift[24]$_DFFE_PP_`` for ``tck``. Another layout
-has its own, and the file must then be changed.
+mean at the slow corner of run release-1.0, which is
+``g_decoder[0].u_dec_core.u_app.group[46]$_DFF_P_`` for ``clk`` and
+``u_tap_controller.u_status_sync.first_stage[0]$_DFF_PN0_`` for ``tck``.
+Another layout has its own, and the file must then be changed.
 
 ``make views`` reads each file in an OpenSTA session on the final netlist
 with the slow-corner libraries and fails on any line that the reading or
@@ -186,8 +172,8 @@ with the slow-corner libraries and fails on any line that the reading or
 unconstrained endpoint. It then writes the constraints back and compares
 them, statement by statement, with those that the sign-off run timed at
 the slow corner of the mode (``timing/MODE/slow_1p08V_125C/effective.sdc``
-in its out folder). On run route-6 all four modes read without a line of
-warning and match sign-off run 6 in every statement (467 in func, capture
+in its out folder). In release 1.0 all four modes read without a line of
+warning and match sign-off run 8 in every statement (467 in func, capture
 and bist, 451 in shift).
 
 1.5 Parasitics and Reports
@@ -197,8 +183,8 @@ The three SPEF files come from one extraction with the flow's rules, which
 is written as it is for the typical corner and scaled by 1.12 and 0.88 in
 capacitance for the slow and fast corners. ``make views`` fails when a
 file's wire capacitance differs by more than 0.1 % from the figure that
-the sign-off run gives for that corner. On run route-6 the slow, typical
-and fast files hold 1137.53, 1015.65 and 893.77 pF, as sign-off run 6
+the sign-off run gives for that corner. In release 1.0 the slow, typical
+and fast files hold 1143.39, 1020.88 and 898.38 pF, as sign-off run 8
 does.
 
 The IR-drop and current-density reports and the drop map are described in
@@ -275,23 +261,25 @@ Pin         Edge   Connection
 (``sg13g2_buf_16``), which is placed about 20 um inside the core at the
 pin's height and drives the trunk to the root of the block's tree. The
 port net and the trunk are drawn at twice the minimum width and spacing.
-The pin capacitance is 22.5 fF in the slow model and 24.2 fF in the fast
+The pin capacitance is 21.7 fF in the slow model and 23.6 fF in the fast
 one. The insertion delay from the pin is given in the following table as
-the models of run route-6 hold it, without derates. The minimum is at the
+the models of release 1.0 hold it, without derates, as the lower of the
+rising and falling figures for the minimum and the higher for the
+maximum. The minimum is at the
 macros' clock pins, which the tree reaches ahead of the registers.
 
 ======  ===========================  ===========================
 Corner  Minimum insertion delay      Maximum insertion delay
 ======  ===========================  ===========================
-slow    1.55 ns                      2.88 ns
-fast    0.70 ns                      1.28 ns
+slow    1.23 ns                      2.75 ns
+fast    0.57 ns                      1.22 ns
 ======  ===========================  ===========================
 
 The setup, hold and clock-to-output arcs of the models count from the pin,
 so the chip balances the neighbours' registers against them. Sign-off run
-6 gives a mean clock latency of 2.68 ns at the registers (figure
-``clock_latency_ns``), and the registers on port paths lie within 0.21 ns
-of that mean (``port_skew_ns``).
+8 gives a mean clock latency of 2.395 ns at the registers at the slow
+corner (figure ``clock_latency_ns``), and the registers on port paths lie
+within 0.273 ns of that mean (``port_skew_ns``).
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``,
 a two-stage synchronizer on ``clk``. It can therefore come from any source
@@ -352,73 +340,49 @@ Procyon-TDEC Interface.
 
 The block has one supply pair, ``VDD`` and ``VSS``. The macros' array
 supply is joined to ``VDD`` inside the block. Each rail enters at four
-TopMetal2 taps, two on the north edge and two on the south edge. In run
-route-7 a tap is a TopMetal2 feed 20 um wide that runs from the die edge
-to the far side of its rail's bus, and the feed is the pin. A chip wire on
-TopMetal2 lands on it straight from outside the die without crossing the
-other rail: the outer bus of each edge is cut where the inner bus's feed
-passes (Procyon-TDEC Floorplan, Power Grid and Constraints, section 6).
-The taps of run route-7 are given in the following table, as the feeds'
-centre lines and extents in um from the block's lower-left corner. The
-current each carries was not yet computed for route-7.
+TopMetal2 taps, two on the north edge and two on the south edge. A tap is
+a TopMetal2 feed 20 um wide that runs from the die edge to the far side of
+its rail's bus, and the feed is the pin. A chip wire on TopMetal2 lands on
+it straight from outside the die without crossing the other rail, because
+the outer bus of each edge is cut where the inner bus's feed passes
+(Procyon-TDEC Floorplan, Power Grid and Constraints, section 6). The taps
+are given in the following table, as the feeds' centre lines and extents
+in um from the block's lower-left corner, with the current each carries
+in the solve of ``make check-em-grid`` at the power of sign-off run 8
+(162.07 mW for the ``workload`` run at the typical corner) and at 1.25
+times that power.
 
-====  =====  ==========  ========================
-Rail  Edge   x           y
-====  =====  ==========  ========================
-VDD   South  720.00      0.00 to 21.34
-VDD   South  2176.00     0.00 to 21.34
-VDD   North  760.00      1796.96 to 1833.30
-VDD   North  2216.00     1796.96 to 1833.30
-VSS   South  760.00      0.00 to 36.34
-VSS   South  2216.00     0.00 to 36.34
-VSS   North  720.00      1811.96 to 1833.30
-VSS   North  2176.00     1811.96 to 1833.30
-====  =====  ==========  ========================
+====  =====  ========  ==================  ============  =============
+Rail  Edge   x         y                   Current (mA)  1.25 x (mA)
+====  =====  ========  ==================  ============  =============
+VDD   South  740.00    0.00 to 21.34       32.24         40.30
+VDD   South  2196.00   0.00 to 21.34       45.63         57.04
+VDD   North  1428.00   1796.96 to 1833.30  25.91         32.38
+VDD   North  1508.00   1796.96 to 1833.30  31.29         39.11
+VSS   South  1428.00   0.00 to 36.34       26.46         33.08
+VSS   South  1508.00   0.00 to 36.34       29.30         36.63
+VSS   North  740.00    1811.96 to 1833.30  32.32         40.40
+VSS   North  2196.00   1811.96 to 1833.30  46.98         58.73
+====  =====  ========  ==================  ============  =============
 
-Note that this grid misses the current-density derate beside the outer
-taps in run route-7, where the cut outer bus sends part of a tap's
-current across the gap on the rows' Metal1 rails. The power grid stage
-now puts the outer taps at a quarter and three quarters of the core width
-(740.00 and 2196.00) and the inner bus's taps 40 um either side of the
-middle (1428.00 and 1508.00), which no full run has built yet, so the
-positions in the table will change with the next run.
-
-The figures that follow are those of run route-6, whose taps lay on the
-buses inside the die. Each of its taps is given in the following table
-with the current it carried, from the solve of ``make check-em-grid`` on
-the power of sign-off run 6 (161.43 mW for the ``workload`` run at the
-typical corner), and at 1.25 times that power.
-
-====  =====  ==================  ============  =============
-Rail  Edge   Tap (x, y)          Current (mA)  1.25 x (mA)
-====  =====  ==================  ============  =============
-VDD   South  (744.00, 16.34)     29.27         36.59
-VDD   South  (2216.00, 16.34)    38.73         48.41
-VDD   North  (744.00, 1828.42)   26.39         32.98
-VDD   North  (2216.00, 1828.42)  40.14         50.17
-VSS   South  (744.00, 31.34)     31.10         38.88
-VSS   South  (2216.00, 31.34)    39.57         49.46
-VSS   North  (744.00, 1843.42)   25.62         32.03
-VSS   North  (2216.00, 1843.42)  38.24         47.79
-====  =====  ==================  ============  =============
-
-Each rail draws 134.53 mA in all, 168.16 mA at 1.25 times. The solve
-feeds each rail at the sources of the sign-off configuration, and
-``make views`` fails when a source lies on no tap of the final DEF. The
-taps of the inner bus cannot be reached through the outer bus in run
-route-6 (section 1.2), so that layout cannot be connected as it stands.
+Each rail draws 135.06 mA in all, 168.83 mA at 1.25 times. The taps at x
+2196 carry the most, because more of the block's current is drawn in its
+east half. The solve feeds each rail at the sources of the sign-off
+configuration, which lie on the feeds 5.67 um inside the die edge, where
+a chip wire lands, and ``make views`` fails when a source lies on no tap
+of the final DEF.
 
 The static drop of each rail is given in the following table, from the
-voltage files of sign-off run 6. The limit of the block is 1.6 % of
+voltage files of sign-off run 8. The limit of the block is 1.6 % of
 1.2 V. ``tdec_ir.png`` maps the worst drop over the die for both rails,
 with the taps outlined.
 
-====  =========  =======  ================================
-Rail  Drop (mV)  Drop     Place (x, y in um), Metal1
-====  =========  =======  ================================
-VDD   10.60      0.88 %   (1525.44, 1013.04)
-VSS   10.98      0.92 %   (1894.32, 842.94)
-====  =========  =======  ================================
+====  =========  =======  =====================================================
+Rail  Drop (mV)  Drop     Place (x, y in um)
+====  =========  =======  =====================================================
+VDD   15.00      1.25 %   ``g_bank[3]`` array supply, Metal1 (2823.40, 1389.32)
+VSS   13.45      1.12 %   Metal1 rail (2635.68, 510.30)
+====  =========  =======  =====================================================
 
 The drop of the chip grid up to the taps adds to the block's own, so the
 chip's share of the drop budget is the budget less these figures.
@@ -427,18 +391,18 @@ The worst share of the DC current limit at 1.25 times the power is given
 in the following table for each layer and via layer, from the same solve.
 The requirement is at most 60 %, and no segment or via exceeds 50 %.
 ``check-em``, on the current files of the sign-off run itself, reads
-83.6 % on Metal1 for a cause in the tool's grid model (Procyon-TDEC
+90.9 % on Metal1 for a cause in the tool's grid model (Procyon-TDEC
 Verification, section 4.1).
 
 =========  ======  =========  ======
 Layer      Share   Layer      Share
 =========  ======  =========  ======
-Metal1     28.3 %  Via1       3.2 %
-Metal4     10.8 %  Via2       3.2 %
-Metal5     10.0 %  Via3       3.2 %
-TopMetal1  12.6 %  Via4       9.8 %
-TopMetal2  16.8 %  TopVia1    18.1 %
-                   TopVia2    10.8 %
+Metal1     35.4 %  Via1       3.6 %
+Metal4     15.2 %  Via2       3.6 %
+Metal5     9.8 %   Via3       3.6 %
+TopMetal1  13.7 %  Via4       13.8 %
+TopMetal2  19.8 %  TopVia1    17.3 %
+                   TopVia2    11.6 %
 =========  ======  =========  ======
 
 6 Test Access
@@ -454,7 +418,7 @@ chains. The settings of both pins in each mode are given in the
 Procyon-TDEC Floorplan, Power Grid and Constraints, section 8.1. The
 Liberty models are made in the functional mode, so they hold no shift
 timing, and ``tdec_shift.sdc`` and ``tdec_capture.sdc`` give the test
-modes. In the final netlist of run route-6 the chains hold 1,607 or 1,608
+modes. In the final netlist of release 1.0 the chains hold 1,607 or 1,608
 cells, 12,862 in all, so a load takes 1,608 shift cycles (check-scan).
 
 The TAP follows IEEE 1149.1 on ``tck``, ``tms``, ``tdi``, ``tdo`` and
@@ -475,7 +439,7 @@ Code    Instruction     Length  Use
 A BIST run tests the eight south macros and then the eight north ones with
 March C- at the ``clk`` rate. It lasts 5,128 cycles, 37.4 us at 137 MHz,
 and the functional logic is held as in reset while it runs. On the final
-netlist of run route-6 ``check-bist`` saw done 5,280 cycles after the
+netlist of release 1.0 ``check-bist`` saw done 5,280 cycles after the
 Update-DR that started the run, with every fail bit clear. The registers,
 the macro numbering and the run sequence are given in the Procyon-TDEC
 Interface, section 10.
@@ -507,7 +471,7 @@ The block is delivered without metal fill. The kit's density rules are not
 run on the unfilled block, and chip integration fills every metal layer of
 the block's area with the chip, to the kit's density rules, keeping fill
 out of the tap approaches on TopMetal2. The density of each metal layer in
-the final GDS of run route-7 is given in the following table, from ``make
+the final GDS of release 1.0 is given in the following table, from ``make
 metal-density`` (``scripts/metal_density.py``). Windows are the kit's, 800
 um square at a step of 400 um, clipped to the die. Every layer is below the
 kit's minimum over the die (35 % on Metal1 to Metal5, 25 % on TopMetal1 and
@@ -516,10 +480,10 @@ TopMetal2), and most windows below the window minimum of 25 %.
 ==========  ==========  ===============  ===============
 Layer       Die         Least window     Densest window
 ==========  ==========  ===============  ===============
-Metal1      25.96 %     19.62 %          29.18 %
-Metal2      13.84 %     8.71 %           21.05 %
-Metal3      16.99 %     11.90 %          24.26 %
-Metal4      17.35 %     9.36 %           26.40 %
+Metal1      25.96 %     19.61 %          29.18 %
+Metal2      13.84 %     8.72 %           21.05 %
+Metal3      16.99 %     11.93 %          24.28 %
+Metal4      17.36 %     9.35 %           26.41 %
 Metal5      7.89 %      4.84 %           12.66 %
 TopMetal1   11.30 %     9.93 %           12.39 %
 TopMetal2   7.58 %      5.54 %           8.07 %
@@ -530,21 +494,27 @@ TopMetal2   7.58 %      5.54 %           8.07 %
 
 The following was not checked, and the chip team must judge it.
 
-- No abstract of run route-6 is delivered, because its taps fail the
-  approach check (section 1.2). The rule was shown on a global-routed
-  database of the new grid, not yet on a final one, and no abstract was
-  read by a chip-level router.
+- No abstract was read by a chip-level router. The approach check of
+  section 1.2 is the project's own.
 - The timing models were not compared with flat timing of the block, and
   they hold no derates, uncertainty or OCV.
 - The constraints match sign-off's at the slow corner. At the typical and
   fast corners sign-off counts the budgets from other registers near the
   mean, so the budgets of the files differ there by up to the spread of
-  the registers on port paths around the mean (0.21 ns in sign-off run 6,
-  figure ``port_skew_ns``).
+  the registers on port paths around the mean (0.273 ns in sign-off run
+  8, figure ``port_skew_ns``).
 - The SPEF files were compared with sign-off's by their total wire
   capacitance only, not net by net.
-- The tap currents come from the stand-in solve, not from sign-off's own
-  current files, whose Metal1 currents are in doubt (section 5).
+- The tap currents and current densities come from the stand-in solve,
+  not from sign-off's own current files, whose Metal1 currents carry the
+  grid model's pin joints (section 5).
+- The power, drop and current figures rest on activity from a
+  zero-delay simulation of the ``workload`` run at the typical corner, so
+  glitch power is left out, and on the power tables of the kit's SRAM
+  Liberty at that corner. They are estimates.
+- The kit's SRAM macros were black boxes in sign-off's DRC and LVS, which
+  checked their edges and their GDS against the kit's, not their
+  contents.
 - No fill was inserted, and the kit's density rules were not run on the
   block (section 8 gives the unfilled densities).
 - Antenna effects of chip wires that end on the block's pins were not

@@ -271,7 +271,13 @@ mutants, but the bench and ``gatesim`` checks do not run it, and a release
 does not count it. On the final netlist of run route-7 it was run by hand,
 with the ``gatesim`` check's own Verilator command for sign-off run 7 and
 the fault file added, and printed ``BENCH PASS`` from three random starts
-and from all ones.
+and from all ones. ``make check-bist-fault`` now repeats that, with
+``scripts/bist_fault_netlist.py`` reading the check's own command from the
+sign-off run, and ``make signoff`` runs it. On the final netlist of run
+release-1.0 with sign-off run 8 it passed from all ones and three random
+starts, and ``make check-bist-fault-case``, the sign-off run's own bench
+without the fault file, failed as it must, with the BIST status naming no
+failing macro where 0840 was expected.
 
 All eleven runs printed ``BENCH PASS`` in the bench check of the run in
 ``build/tb-mut2/mutants``, and the ten earlier runs repeated their figures.
@@ -419,14 +425,15 @@ with what each has been run on so far.
      - No control output, ``scan_out`` or ``tdo`` unknown after reset in a
        four-state Icarus simulation of 1,500 cycles
      - Core that is never reset
-     - Passed once at commit f795e74, whose RTL and testbench are those of
-       309624e, with 415 words accepted, 828 feedback words and 0 unknown
-       samples
+     - Passed at commit f795e74, whose RTL and testbench are those of
+       309624e, and again in run release-1.0, each time with 415 words
+       accepted, 828 feedback words and 0 unknown samples
    * - ``check-scan``
      - Every chain traced and shifted on the netlist
      - Chain 3 with a cut link
-     - Passed on the final netlists of runs route-4 to route-7, with 8
-       chains of 1,607 or 1,608 registers and 3,472 shift cycles
+     - Passed on the final netlists of runs route-4 to route-7 and
+       release-1.0, with 8 chains of 1,607 or 1,608 registers and 3,472
+       shift cycles
    * - ``check-em``
      - Current of every supply segment and via from the sign-off IR run,
        at 1.25 times the run's power, against 60 % of the DC limit
@@ -440,7 +447,10 @@ with what each has been run on so far.
        that of run route-6 with sign-off run 6, at 83.6 %. Those currents
        come from the grid model (section 4.1). Failed on the final
        database of run route-7 with sign-off run 7 at 148.6 %, 463 pieces
-       over 60 %, beside the supply taps of the new grid
+       over 60 %, beside the supply taps of the new grid. Failed on that
+       of run release-1.0 with sign-off run 8 at 90.9 % on Metal1 (26
+       pieces over 60 %), from the grid model's pin joints, with every
+       other layer and via under 20 %
    * - ``check-em-grid``
      - The same limits on the sign-off run's power, solved by ngspice on
        OpenROAD's grid network without the standard cells' pin joints
@@ -452,7 +462,10 @@ with what each has been run on so far.
        and under 19 % elsewhere. Failed on the final database of run
        route-7 with the power of sign-off run 7, at 115.2 % on Metal1 (311
        pieces over 60 %) beside the taps, where the outer bus is cut for
-       the other rail's feed, and under 26 % on every other layer and via
+       the other rail's feed, and under 26 % on every other layer and via.
+       Passed on the final database of run release-1.0 with the power of
+       sign-off run 8, at 35.4 % on Metal1 and at most 19.8 % elsewhere,
+       no piece over 50 %
    * - ``check-trunk``
      - ``clk`` and the root buffer's net at twice the minimum width, no
        other net on TopMetal1 or TopMetal2
@@ -461,20 +474,21 @@ with what each has been run on so far.
        taper at the root buffer's pin, and passed on the final databases
        of runs route-4 and route-5, where both trunk nets are 0.400 um
        wide and no other net uses TopMetal1 or TopMetal2, and on the
-       final databases of runs route-6 and route-7 alike
+       final databases of runs route-6, route-7 and release-1.0 alike
    * - ``check-latency``
      - Worst bench figures against 400 positions and D + 828 <= 2 S
      - Feedback latency of 401 positions
      - Passed on the nine logs of the sign-off run at commit 309624e and
-       on the ten logs of sign-off runs 4, 6 and 7 (runs route-5,
-       route-6 and route-7), with 336.5 positions and 18,656 + 828 =
+       on the ten logs of sign-off runs 4, 6, 7 and 8 (runs route-5,
+       route-6, route-7 and release-1.0), with 336.5 positions and
+       18,656 + 828 =
        19,484 <= 21,182 cycles
    * - ``check-bist``
      - IDCODE, bypass, a BIST run started and polled through the TAP, its
        fail bits and the error status, simulated on the netlist
      - Window bank 2 with read bit 60 stuck at 0
      - Passed on the synthesized netlist and on the final netlists of
-       runs route-4, route-5, route-6 and route-7, with done seen 5,280
+       runs route-4 to route-7 and release-1.0, with done seen 5,280
        cycles after Update-DR and every fail bit clear
    * - ``check-floorplan-final``
      - Die aspect, utilization within half a point of 53 %, macro
@@ -482,24 +496,24 @@ with what each has been run on so far.
        tap a TopMetal2 pin on the die edge whose straight path to the
        edge crosses no other net
      - Taps of run route-6 (``check-floorplan-taps-case``)
-     - Passed on the final DEF of run route-7 (1.6000:1, 53.2 %, eight
-       taps). The tap rule fails on the taps of run route-6 with 12
-       findings
+     - Passed on the final DEFs of runs route-7 and release-1.0
+       (1.6000:1, 53.2 %, eight taps). The tap rule fails on the taps of
+       run route-6 with 12 findings
    * - ``check-mutants-equiv``
      - Mutants 26, 103 and 105 equivalent to the RTL by induction
        (section 3.4)
      - A stream flag never reset
-     - Passed on the RTL of 309624e, run with the other checks of run
-       route-7: 26, 103 and 105 proved, at induction
-       depths 4, 3 and 1, in 190, 5 and 12 s
+     - Passed on the RTL of 309624e, run with the other checks of runs
+       route-7 and release-1.0: 26, 103 and 105 proved, at induction
+       depths 4, 3 and 1, in 208, 7 and 13 s in the latter
    * - ``check-antenna-strict``
      - The kit's antenna deck with credit for a diode only on the gate's
        own net, every gate over 200 listed with its net, none over 220
        (section 4.2)
      - Excerpt of the report of run route-6 with a gate at 260.58
      - Failed on the final GDS of run route-6 (10 gates over 220, worst
-       260.58). Passed on that of run route-7: 10 gate shapes over 200,
-       none over 220, worst 210.26
+       260.58). Passed on those of runs route-7 and release-1.0: 10 gate
+       shapes over 200, none over 220, worst 210.26
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.

@@ -8,33 +8,35 @@ slow corner with the flow's constraints on the placement's wire
 estimate. Overflow is the global route's total after the stated overflow
 iterations, with the clock nets left to the tree.
 
-==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
-Run         RTL      Stage reached                   WNS (ns)    TNS (ns)     Hold    Overflow         DRC  Area
-==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
-place-1     29b542a  detailed placement              +0.02       0            n/r     n/r              n/r  core 5.442 mm2, 50.1 %
-place-2     6a53fbb  detailed placement, estimate    -0.22       -123.48      n/r     4,495 tiles, 3   n/r  core 5.401 mm2, 50 %
-place-3     ac2a8b7  detailed placement, estimate    +0.13       0            n/r     3,091, 10        n/r  core 5.401 mm2, 50 %
-place-4     ac2a8b7  global placement, failed        n/r         n/r          n/r     n/r              n/r  core 5.401 mm2
-place-5     ac2a8b7  detailed placement, estimate    -0.03       -0.07        n/r     3,291, 10        n/r  core 5.401 mm2, 49.9 %
-place-6     ac2a8b7  detailed placement, estimate    -0.03       -0.07        n/r     3,291, 10        n/r  core 5.401 mm2, 49.9 %
-place-7     309624e  detailed placement, estimate    +0.09       0            n/r     2,454, 10        n/r  core 5.401 mm2, 49.9 %
-place-8     309624e  detailed placement, estimate    +0.09       0            n/r     2,102, 10        n/r  core 5.401 mm2, 49.9 %
-place-9     309624e  detailed placement, estimate    +0.09       0            n/r     2,415, 10        n/r  core 5.401 mm2, 49.9 %
-tree-1      309624e  clock tree, estimate            +0.05       0            +0.05   n/r              n/r  52 %, 1,339 hold buffers
-route-1     309624e  global route, before repair     -4.68       -199.19      -0.84   1,281, 10        n/r  52 %
-route-2     309624e  global route after repair       -2.85       -234.13      -2.94   1,300, 10        n/r  52 %
-place-10    309624e  detailed placement, estimate    -0.07       -0.53        n/r     849, 10          n/r  core 5.401 mm2, 49.9 %
-tree-2      309624e  clock tree, estimate            +0.01       0            +0.05   n/r              n/r  52 %, 698 hold buffers
-route-3     309624e  global route after repair       -0.03       -0.03        0.00    0, 10            n/r  52 %
-route-4     309624e  GDS, sign-off run 3             -0.238      -0.238       +0.057  0                0    51.7 %, 93,111 cells
-route-5     309624e  GDS, sign-off run 4             +0.184      0            +0.057  0                0    51.8 %, 93,283 cells
-route-6     309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +0.065  0                0    51.7 %, 92,800 cells
-place-11    309624e  global placement                -2.19       -274.59      n/r     n/r              n/r  core 5.275 mm2, pin stand-ins
-route-7     309624e  GDS, sign-off run 7 (PASS)      +0.205      0            +0.062  0                0    53.2 %, 94,687 cells
-taps-1      309624e  grid trials on route-7's final  n/r         n/r          n/r     n/r              n/r  Metal1 46.0 %, middle gaps
-==========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
+===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
+Run          RTL      Stage reached                   WNS (ns)    TNS (ns)     Hold    Overflow         DRC  Area
+===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
+place-1      29b542a  detailed placement              +0.02       0            n/r     n/r              n/r  core 5.442 mm2, 50.1 %
+place-2      6a53fbb  detailed placement, estimate    -0.22       -123.48      n/r     4,495 tiles, 3   n/r  core 5.401 mm2, 50 %
+place-3      ac2a8b7  detailed placement, estimate    +0.13       0            n/r     3,091, 10        n/r  core 5.401 mm2, 50 %
+place-4      ac2a8b7  global placement, failed        n/r         n/r          n/r     n/r              n/r  core 5.401 mm2
+place-5      ac2a8b7  detailed placement, estimate    -0.03       -0.07        n/r     3,291, 10        n/r  core 5.401 mm2, 49.9 %
+place-6      ac2a8b7  detailed placement, estimate    -0.03       -0.07        n/r     3,291, 10        n/r  core 5.401 mm2, 49.9 %
+place-7      309624e  detailed placement, estimate    +0.09       0            n/r     2,454, 10        n/r  core 5.401 mm2, 49.9 %
+place-8      309624e  detailed placement, estimate    +0.09       0            n/r     2,102, 10        n/r  core 5.401 mm2, 49.9 %
+place-9      309624e  detailed placement, estimate    +0.09       0            n/r     2,415, 10        n/r  core 5.401 mm2, 49.9 %
+tree-1       309624e  clock tree, estimate            +0.05       0            +0.05   n/r              n/r  52 %, 1,339 hold buffers
+route-1      309624e  global route, before repair     -4.68       -199.19      -0.84   1,281, 10        n/r  52 %
+route-2      309624e  global route after repair       -2.85       -234.13      -2.94   1,300, 10        n/r  52 %
+place-10     309624e  detailed placement, estimate    -0.07       -0.53        n/r     849, 10          n/r  core 5.401 mm2, 49.9 %
+tree-2       309624e  clock tree, estimate            +0.01       0            +0.05   n/r              n/r  52 %, 698 hold buffers
+route-3      309624e  global route after repair       -0.03       -0.03        0.00    0, 10            n/r  52 %
+route-4      309624e  GDS, sign-off run 3             -0.238      -0.238       +0.057  0                0    51.7 %, 93,111 cells
+route-5      309624e  GDS, sign-off run 4             +0.184      0            +0.057  0                0    51.8 %, 93,283 cells
+route-6      309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +0.065  0                0    51.7 %, 92,800 cells
+place-11     309624e  global placement                -2.19       -274.59      n/r     n/r              n/r  core 5.275 mm2, pin stand-ins
+route-7      309624e  GDS, sign-off run 7 (PASS)      +0.205      0            +0.062  0                0    53.2 %, 94,687 cells
+taps-1       309624e  grid trials on route-7's final  n/r         n/r          n/r     n/r              n/r  Metal1 46.0 %, middle gaps
+release-1.0  309624e  GDS, sign-off run 8 (PASS),    +0.194      0            +0.062  0                0    53.2 %, 94,663 cells
+                      release run
+===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
-n/r: not reached in that run. The figures of route-4 to route-7 are sign-off's, at
+n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
 the slow corner for setup and the fast corner for hold, on the extracted
 final database; its record gives the rest. The taps-1 trials changed
 only the supply taps of a copy of route-7's final database and are given in
