@@ -220,8 +220,9 @@ metal-density (final GDS)              report: Metal1 25.96 % to
                                        TopMetal2 7.58 % over the die, the
                                        figures of run route-7 within 0.03
                                        point
-extra DRC rules (final GDS)            started at 14:00 beside sign-off
-                                       run 8, not ended at this commit
+extra DRC rules (final GDS)            pass, 122 minutes at three cores
+                                       beside sign-off run 8 and the
+                                       checks
 =====================================  ===================================
 
 The stricter antenna deck gave the same ten gate shapes over 200 as on
@@ -241,6 +242,18 @@ which get no macro diode. Its report::
       200.27  Metal2       529.700    709.480  _198314_                            A1                      traced    _114161_
     10 gate shapes over 200, 0 over 220, worst 210.26
     PASS: stricter antenna check, 0 failures
+
+The kit's extra DRC rules, started in the background as soon as the GDS
+existed (``signoff run signoff/tdec-extra-rules.toml --only drc -j 3``),
+ended with these lines::
+
+    PASS  drc          3 of 3 items passed, 7309 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+``make signoff`` ended at 16:09, 5 h 5 min after it started, with ``make:
+*** [flow/backend.mk:153: signoff] Error 1``, which ``check-em`` alone
+caused (section 5).
 
 5 Current Density
 =================
