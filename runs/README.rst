@@ -32,7 +32,7 @@ route-6      309624e  GDS, sign-off run 6 (PASS)      +0.068      0            +
 place-11     309624e  global placement                -2.19       -274.59      n/r     n/r              n/r  core 5.275 mm2, pin stand-ins
 route-7      309624e  GDS, sign-off run 7 (PASS)      +0.205      0            +0.062  0                0    53.2 %, 94,687 cells
 taps-1       309624e  grid trials on route-7's final  n/r         n/r          n/r     n/r              n/r  Metal1 46.0 %, middle gaps
-release-1.0  309624e  GDS, sign-off run 8 (PASS),    +0.194      0            +0.062  0                0    53.2 %, 94,663 cells
+release-1.0  309624e  GDS, sign-off run 8 (PASS),     +0.194      0            +0.062  0                0    53.2 %, 94,663 cells
                       release run
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
