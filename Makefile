@@ -210,3 +210,4 @@ include flow/checks.mk
 include flow/views.mk
 include flow/gds_checks.mk
 include flow/mutants.mk
+include flow/eco1.mk

@@ -2,12 +2,8 @@
 # tdec-base.toml  Sign-off configuration of the tdec block, without the decks
 # ============================================================================
 
-include = "signoff/tdec.limits.toml"
+include = ["signoff/tdec.limits.toml", "signoff/tdec-common.toml"]
 design = "design.json"
-
-# 92,000 placed cells and 16 macros, flat: every tool gets four times its
-# time-out
-patience = 4
 
 [vars]
 build = "build/tdec"
@@ -17,36 +13,6 @@ layout = "10_final"
 synth = "$build/1_synth_named.v"
 odb = "$build/$layout.odb"
 gds = "$build/$layout.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["flow/sdc/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["flow/sdc/bist.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan cells replace the registers at the floorplan and the chains are stitched after global placement, on ports that the RTL declares"
 
 # ----------------------------------------------------------------------------
 # Memory fault bench
@@ -60,84 +26,3 @@ top = "tdec_tb"
 files = ["tb/tdec_tb_pkg.sv", "tb/tdec_tb_equalizer.sv", "tb/tdec_tb_bytes.sv", "tb/tdec_tb_tap.sv",
          "tb/tdec_tb_fault.sv", "tb/tdec_tb.sv"]
 plusargs = ["+test=bist_fault"]
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what = "constant_output"
-names = ["fb_data[21]"]
-reason = "bit 1 of lane 0's channel field: decoder 0 serves channels 0 and 1 only (Procyon-TDEC Interface, section 5)"
-
-[[allow]]
-what = "unread_input"
-names = ["in_data[30]"]
-reason = "reserved bit of the input word, sent as 0 and ignored (Procyon-TDEC Interface, section 2.1)"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "the core reset is asserted at once and released through reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in scan test test_mode bypasses reset_sync, so the tester drives every register's reset from the pin while the clock is stopped"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts directly on the TAP registers and is released while tck is held"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_request_tck"]
-reason = "the BIST request level from the TAP enters clk through sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_active", "bist_done"]
-reason = "BIST running and done levels enter tck through the TAP's sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["sync_error*", "overrun*"]
-reason = "sticky error flags enter tck through the TAP's sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["bist_fail*"]
-reason = "the fail bits are held while done is high and are captured only under the synchronized done"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# The four TopMetal2 taps of each rail, two on the north and two on the
-# south edge, each fed where the chip wire lands on it, halfway between the
-# die edge and the core. The outer bus's taps stand at a quarter and three
-# quarters of the width, the inner bus's 40 um either side of the middle.
-[power]
-mode = "func"
-sources.VDD = [["TopMetal2", 740.0, 5.67], ["TopMetal2", 2196.0, 5.67],
-               ["TopMetal2", 1428.0, 1827.63], ["TopMetal2", 1508.0, 1827.63]]
-sources.VSS = [["TopMetal2", 1428.0, 5.67], ["TopMetal2", 1508.0, 5.67],
-               ["TopMetal2", 740.0, 1827.63], ["TopMetal2", 2196.0, 1827.63]]
-
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
