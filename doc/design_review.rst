@@ -153,3 +153,66 @@ would fail, and Low where a figure was wrong.
      - Every word carries the segment parity. Later-pass words are accepted
        only for a buffer whose pass-0 sync was accepted since the reset.
      - Run ``reset`` with old-segment resends after release
+
+3 Release 1.1
+=============
+
+The extrinsic weight of release 1.1 (Procyon-TDEC Interface, section 2.3)
+and its implementation as a functional ECO on the database of release 1.0
+were reviewed once before design work, in the same way. The reading
+recomputed the rounding at every code and found it correct, and found the
+four cases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO removes the gates of the replaced cones, and a frozen
+       placement counts every removed start cell, so the frozen check fails
+       on each of them. A target of moved cells contradicts the same keep.
+     - High
+     - A dry run of the ECO script lists the removed cells, which the
+       frozen table excepts with their reason. Targets are cells added and
+       removed from the patch and the dry run, no start cell moved, and
+       repair only resizes new cells and adds buffers in free sites.
+     - Check ``frozen`` of the ECO's sign-off configuration, and
+       ``make eco1-dry-run``, which fails when the list and the table differ
+   * - E2
+     - Decoder 0 runs channel 0 at code 0 and then channel 1 at code 3. The
+       pipeline takes up to 30 cycles, so rows 72 to 78 of channel 0's
+       window are written in cycles 0 to 29 of the next window time. Taken
+       from the backward unit's job at that moment, the weight stores a
+       value of 8 as 5, and pass 2 differs from the model.
+     - Medium
+     - The weight is read from the descriptor that the row's own job tag
+       names, the tag that also sets the row address and the feedback
+       channel.
+     - Run ``weight``, with the two channels of each decoder at different
+       codes, and its extrinsic row assertion
+   * - E3
+     - A new descriptor bit joined to the nearest clock leaf may sit under
+       decoder 0's recursion gate, which is off at the first pass-0 sync
+       after reset, so the bit keeps code 0 although code 3 was written. A
+       leaf of the early macro branch launches 0.75 ns early and misses
+       hold.
+     - Medium
+     - Each new flip-flop joins a leaf of its own clock root in the patched
+       netlist, reached through buffers alone, so no gated branch and no
+       macro clock net qualifies.
+     - Check ``equiv`` of the ECO netlist (clock source and edge), and run
+       ``weight`` on the ECO netlist with a code written just after reset
+   * - E4
+     - The planned test accepts a configuration word in the first cycle
+       after ``rst_n`` is released, which the interface forbids, and it
+       leaves out the BIST run, which also resets the weight register.
+     - Low
+     - The word is offered from the release on and must be accepted in
+       exactly the first cycle of ``in_ready``. A BIST run after a nonzero
+       code is added, with code 0 and a first-cycle access checked after it.
+     - Run ``weight`` on the RTL and on the ECO netlist

@@ -116,17 +116,42 @@ Address  Register  Width  Contents                                Reset
 0        enable    4      Bit c enables channel c                 0xF, all enabled
 1        passes    8      Bits 2c + 1 : 2c hold passes - 1        0xFF, four passes
 2        scale     12     Bits 3c + 2 : 3c hold the scale k       0xB6D, k = 5
-3 to 15  none                                                     Write ignored
+3        weight    8      Bits 2c + 1 : 2c hold the weight code   0x00, weight 1
+4 to 15  none                                                     Write ignored
 =======  ========  =====  ======================================  ========================
 
+The weight register exists from release 1.1. Release 1.0 ignores a write to
+address 3 and behaves as code 0 on every channel.
+
 A written value applies to every word accepted after the configuration
-word. The pass count and the scale are latched into a segment's descriptor
-when its pass-0 sync word is judged, so a new value reaches each channel at
+word. The pass count, the scale and the weight code are latched into a
+segment's descriptor when its pass-0 sync word is judged, so a new value reaches each channel at
 that channel's next accepted pass-0 sync, and segments in flight keep their
 own values. A pass that the previous segment of the channel did not run
 starts from equal metrics (Procyon-TDEC Specification, section 3.4). The
 enable bit is checked only for pass-0 sync words, so a disabled channel
 finishes the segments it has in flight.
+
+2.3 Extrinsic Weight
+--------------------
+
+The weight code of a segment scales the extrinsic values that each of its
+passes but the last hands to the next pass, as given in the following table
+(Procyon-TDEC Specification, section 2.6).
+
+====  =======  ===========
+Code  Weight   Numerator n
+====  =======  ===========
+0     1        8
+1     7/8      7
+2     3/4      6
+3     5/8      5
+====  =======  ===========
+
+A value x, clamped to -31 to 31, is stored as sign(x) floor((|x| n + 4) /
+8). The weight of a row is the code in the descriptor of the row's own
+segment, also for the rows that a job writes after the next window time has
+begun. ``rst_n`` and a BIST run (section 8.1) set every code to 0.
 
 3 Input Handshake
 =================

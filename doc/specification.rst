@@ -185,6 +185,18 @@ feedback lane. Every pass but the last writes the extrinsic values into the
 extrinsic store. The last pass writes the decisions into the segment's
 soft-symbol buffer.
 
+From release 1.1 each extrinsic value x is weighted as it is written into
+the store, by the numerator n of the segment's weight code (Procyon-TDEC
+Interface, section 2.3)::
+
+    x' = sign(x) floor((|x| n + 4) / 8)
+
+The magnitude is rounded to the nearest value, ties away from zero, so both
+signs are weighted alike, and for n below 8 no value grows. Code 0 (n = 8)
+stores x unchanged, as release 1.0 does. Expected levels and decisions are
+taken from the pass's own a-posteriori values and change only through the
+weighted priors that a later pass reads.
+
 2.7 Output bytes
 ----------------
 
@@ -308,6 +320,7 @@ Field              Value
 valid              1
 passes             the configured pass count of channel c
 scale              the configured scale of channel c
+weight             the configured weight code of channel c (release 1.1)
 rotation           s mod 3, from the field number in the sync word
 field number       s
 ring base          the channel's ring base before it advances

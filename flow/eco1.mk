@@ -14,7 +14,7 @@ ECO_OUT      = build/signoff/$(ECO_NAME)
 ECO_CHECKS   = build/checks-eco1
 ECO_START    = $(BUILD)/10_final.odb
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-dry-run eco1-final eco1-gds
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -39,3 +39,160 @@ eco1-src: $(ECO_SRC)/design.json
 # Release 1.0's synthesis settings on the patched RTL
 eco1-synth: $(ECO_SRC)/design.json
 	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_BUILD)/1_synth_named.v
+
+# ----------------------------------------------------------------------------
+# Cones and the dry run
+# ----------------------------------------------------------------------------
+
+ECO_LIBERTY = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+$(ECO_BUILD)/stamps/cones: eco1-synth FORCE
+	$(call stamp,$(ECO_BUILD)/1_synth_named.v $(ECO_BUILD)/register_names.txt $(BUILD)/1_synth_named.v \
+	  eco/registers.txt scripts/eco_cones.py,ECO_LIBERTY)
+
+$(ECO_BUILD)/cones.tsv: $(ECO_BUILD)/stamps/cones
+	$(PYTHON) scripts/eco_cones.py $(ECO_BUILD)/1_synth_named.v $(BUILD)/1_synth_named.v \
+	  --registers eco/registers.txt --names $(ECO_BUILD)/register_names.txt \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --out $@
+
+ECO_STAGE_ENV = BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tsv
+
+$(ECO_BUILD)/stamps/dry_run: $(ECO_BUILD)/cones.tsv $(ECO_START) FORCE
+	$(call stamp,$(ECO_BUILD)/cones.tsv $(ECO_START) flow/eco1_patch.tcl flow/load.tcl,$(KIT_SETTINGS))
+
+# The cells that the patch removes, which the frozen table of the ECO's
+# sign-off configuration lists
+$(ECO_BUILD)/removed.txt: $(ECO_BUILD)/stamps/dry_run
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_STAGE_ENV) ECO_DRY_RUN=1 ECO_REMOVED=$@ $(OPENROAD) flow/eco1_patch.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/logs/11_dry_run.log
+	@test -s $@
+
+eco1-dry-run: $(ECO_BUILD)/removed.txt
+	$(PYTHON) scripts/eco_frozen.py signoff/$(ECO_NAME)-base.toml $<
+
+# ----------------------------------------------------------------------------
+# Patch, repair and finish
+# ----------------------------------------------------------------------------
+
+$(ECO_BUILD)/stamps/11_patch: $(ECO_BUILD)/removed.txt FORCE
+	$(call stamp,$(ECO_BUILD)/removed.txt $(ECO_BUILD)/cones.tsv $(ECO_START) flow/eco1_patch.tcl flow/load.tcl,$(ROUTE_SETTINGS))
+
+$(ECO_BUILD)/11_patch.odb: $(ECO_BUILD)/stamps/11_patch
+	@rm -f $@
+	$(ECO_STAGE_ENV) ECO_REMOVED=$(ECO_BUILD)/reports/removed_patch.txt ECO_NETS=$(ECO_BUILD)/reports/nets_patch.txt \
+	  ECO_NEW_CELLS=$(ECO_BUILD)/reports/new_cells.txt \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_patch.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_patch.log
+	cmp $(ECO_BUILD)/removed.txt $(ECO_BUILD)/reports/removed_patch.txt
+	@test -s $@
+
+# Two rounds, each on the parasitics extracted from the stage before
+$(ECO_BUILD)/stamps/11_repair: $(ECO_BUILD)/11_patch.odb FORCE
+	$(call stamp,$< flow/eco1_repair.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+$(ECO_BUILD)/stamps/11_repair2: $(ECO_BUILD)/11_repair.odb FORCE
+	$(call stamp,$< flow/eco1_repair.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+
+$(ECO_BUILD)/11_repair.odb: $(ECO_BUILD)/stamps/11_repair
+	@rm -f $@
+	cp $(ECO_BUILD)/reports/new_cells.txt $(ECO_BUILD)/reports/new_cells_repair.txt
+	EXTRACT_DB=$(ECO_BUILD)/11_patch.odb EXTRACT_SPEF=$(ECO_BUILD)/11_patch.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_extract.log
+	BUILD=$(ECO_BUILD) ECO_ROUND=1 ECO_INPUT=$(ECO_BUILD)/11_patch.odb ECO_SPEF=$(ECO_BUILD)/11_patch \
+	  ECO_NEW_CELLS=$(ECO_BUILD)/reports/new_cells_repair.txt ECO_NETS=$(ECO_BUILD)/reports/nets_repair1.txt \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_repair.log
+	@test -s $@
+
+$(ECO_BUILD)/11_repair2.odb: $(ECO_BUILD)/stamps/11_repair2
+	@rm -f $@
+	cp $(ECO_BUILD)/reports/new_cells_repair.txt $(ECO_BUILD)/reports/new_cells_repair2.txt
+	EXTRACT_DB=$(ECO_BUILD)/11_repair.odb EXTRACT_SPEF=$(ECO_BUILD)/11_repair.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_extract2.log
+	BUILD=$(ECO_BUILD) ECO_ROUND=2 ECO_INPUT=$(ECO_BUILD)/11_repair.odb ECO_SPEF=$(ECO_BUILD)/11_repair \
+	  ECO_NEW_CELLS=$(ECO_BUILD)/reports/new_cells_repair2.txt ECO_NETS=$(ECO_BUILD)/reports/nets_repair2.txt \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_repair2.log
+	@test -s $@
+
+# The patch's registers carry their final names, so none is renamed
+$(ECO_BUILD)/stamps/12_final: $(ECO_BUILD)/11_repair2.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
+$(ECO_BUILD)/stamps/12_gds: $(ECO_BUILD)/12_final.odb FORCE
+	$(call stamp,$(ECO_BUILD)/12_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
+
+$(ECO_BUILD)/12_final.odb: $(ECO_BUILD)/stamps/12_final
+	BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_BUILD)/11_repair2.odb FINISH_OUTPUT=$@ REGISTER_NAMES=/dev/null \
+	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/12_final.log
+
+$(ECO_BUILD)/12_final.gds: $(ECO_BUILD)/stamps/12_gds
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_path=$(ECO_BUILD)/12_final.def -rd out=$@ -rd top=$(DESIGN) \
+	  -rd tech_path=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(MACRO_GDS)" 2>&1 | tee $(ECO_BUILD)/logs/12_gds.log
+
+eco1-final: $(ECO_BUILD)/12_final.odb
+eco1-gds: $(ECO_BUILD)/12_final.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+# As for release 1.0: the whole sign-off on the ECO's database, its figures
+# recorded, then the project's own checks on the same database and run, and
+# the kit's extra DRC rules on its GDS in the background from the start
+ECO_EXTRA_DRC_CFG = signoff/$(ECO_NAME)-extra-rules.toml
+ECO_EXTRA_DRC_OUT = build/signoff-extra/$(ECO_NAME)
+ECO_CHECK_VARS    = CHECKS=$(ECO_CHECKS) SIGNOFF_CFG=$(ECO_CFG) SIGNOFF_OUT=$(ECO_OUT) \
+                    XPROP_DESIGN=$(ECO_SRC)/design.json SCAN_NETLIST=$(ECO_BUILD)/12_final.v \
+                    EM_DB=$(ECO_BUILD)/12_final.odb TRUNK_DB=$(ECO_BUILD)/12_final.odb \
+                    BIST_NETLIST=$(ECO_BUILD)/12_final.v ANTENNA_GDS=$(ECO_BUILD)/12_final.gds \
+                    DENSITY_GDS=$(ECO_BUILD)/12_final.gds
+
+.PHONY: eco1-signoff eco1-checks eco1-check-floorplan
+
+eco1-signoff: $(ECO_BUILD)/12_final.gds
+	@mkdir -p $(ECO_CHECKS)
+	rc=0; \
+	signoff run $(ECO_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(ECO_EXTRA_DRC_OUT) > $(ECO_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	signoff run $(ECO_CFG) --record -j $(SIGNOFF_JOBS) --out $(ECO_OUT) 2>&1 | tee $(ECO_CHECKS)/signoff.log || rc=1; \
+	$(MAKE) -k eco1-checks || rc=1; \
+	$(MAKE) -k path-tables PATHS_SIGNOFF=$(ECO_OUT) BUILD=$(ECO_BUILD) || rc=1; \
+	wait $$drc || rc=1; \
+	tail -n 4 $(ECO_CHECKS)/extra_drc.log; \
+	grep -q '^PASS  drc' $(ECO_CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(ECO_CHECKS)/extra_drc.log"; rc=1; }; \
+	grep -q '^SIGNOFF PASS' $(ECO_CHECKS)/signoff.log || { echo "FAIL: sign-off of release 1.1 did not end SIGNOFF PASS"; rc=1; }; \
+	exit $$rc
+
+# The own checks of release 1.0, on the ECO's layout, netlist and sign-off run
+eco1-checks: eco1-check-floorplan eco1-dry-run
+	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) $(ECO_CHECK_VARS) check-xprop check-scan check-em check-em-grid check-trunk \
+	  check-latency check-bist check-bist-fault check-antenna-strict metal-density
+
+eco1-check-floorplan: $(ECO_BUILD)/12_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(ECO_BUILD)/12_final.def \
+	  --signoff $(ECO_CFG) --final 2>&1 | tee $(ECO_CHECKS)/floorplan.log
+
+# ----------------------------------------------------------------------------
+# Failing cases of the ECO's own scripts
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-cases eco1-cones-case eco1-frozen-case
+
+eco1-cases: eco1-cones-case eco1-frozen-case
+
+# A new register that the list of changed registers leaves out must stop it
+eco1-cones-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/eco_cones.py tests/cases/eco_cones/patched.v tests/cases/eco_cones/start.v \
+	    --registers tests/cases/eco_cones/registers.txt --names tests/cases/eco_cones/names.txt \
+	    --liberty $(CELL_SLOW_LIB) --out $(CHECKS)/eco_cones_case.tsv > $(CHECKS)/eco_cones_case.log 2>&1; then \
+	  cat $(CHECKS)/eco_cones_case.log; echo "eco_cones.py passed an unlisted new register"; exit 1; \
+	fi
+	grep 'FAIL: new registers outside the list: second\$$_DFF_PN0_' $(CHECKS)/eco_cones_case.log
+
+# A removed cell that the frozen table does not except must fail
+eco1-frozen-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/eco_frozen.py signoff/$(ECO_NAME)-base.toml tests/cases/eco_frozen_removed.txt \
+	    > $(CHECKS)/eco_frozen_case.log 2>&1; then \
+	  cat $(CHECKS)/eco_frozen_case.log; echo "eco_frozen.py passed a removed cell outside the table"; exit 1; \
+	fi
+	grep 'FAIL: _000001_ is removed by the ECO but not excepted' $(CHECKS)/eco_frozen_case.log
