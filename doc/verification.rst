@@ -9,7 +9,8 @@ Procyon-TDEC Verification
 ``tdec_tb``, which was written from the Procyon-TDEC Specification and the
 Procyon-TDEC Interface. It does not reach inside the design, except that
 the ``bist_fault`` run forces two read bits of the kit's SRAM models
-(section 3.3). It runs with
+(section 3.3) and the store checker of release 1.1 watches the pins of the
+extrinsic stores (section 5.3). It runs with
 ``clk`` at 7.299 ns and ``tck`` at 40 ns, and every run reads one case file
 with the received symbols of its segments, its events (configuration words,
 resets, BIST runs, TAP operations, muted intervals, slow-equalizer holds and
@@ -64,8 +65,9 @@ from saved states does not decode every dibit correctly.
 2 Runs
 ======
 
-The eleven runs are listed in the following table with what each shows.
-The last, ``bist_fault``, is an extra bench (section 3.3).
+The runs are listed in the following table with what each shows.
+``bist_fault`` is an extra bench (section 3.3), and ``weight`` is a run of
+the patched testbench of release 1.1 (section 5.2).
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +118,11 @@ The last, ``bist_fault``, is an extra bench (section 3.3).
      - Two read bits forced wrong during a BIST run, one in each BIST
        group. The status read through the TAP shows exactly their fail
        bits, and a second run after the release shows none (section 3.3).
+   * - ``weight``
+     - The four weight codes on the four channels, a code changed with a
+       segment in flight, a core reset and a BIST run in traffic, each with
+       a configuration word taken in the first cycle of ``in_ready``
+       (section 5.2).
 
 The first nine runs printed ``BENCH PASS`` in the sign-off run at commit
 309624e (``signoff run --only lock,design,bench,coverage,mutants``). All ten
@@ -832,3 +839,203 @@ density.drc -rd input=... -rd precheck_drc=true``), logged the same die
 density on all seven metals to 0.01 %. It marked the same windows under
 25 % (6, 28, 28, 27 and 28 on Metal1 to Metal5), at densities within
 0.01 % of those of the report, and took 40 min.
+
+5 Release 1.1
+=============
+
+5.1 Testbench and Model
+-----------------------
+
+Release 1.1 adds the extrinsic weight register at configuration address 3
+(Procyon-TDEC Interface, section 2.3). Its testbench is
+that of release 1.0 with three patches in ``eco/``, which ``make
+eco1-src`` applies with the RTL patch to the copy in
+``build/tdec_eco1/src``. The committed ``model/``, ``tb/`` and
+``design.json`` stay as release 1.0 has them. The patches are listed in
+the following table.
+
+=====================  ==========================================================
+Patch                  Contents
+=====================  ==========================================================
+``eco/model.patch``    Weight in ``tdec_model.py``, weight register, ring bases,
+                       row files and the ``weight`` scenario in ``make_cases.py``
+``eco/tb.patch``       Ready word event in the equalizer model, first levels of
+                       each window in the package, store checker
+                       ``tdec_tb_store.sv``
+``eco/design.patch``   Run ``+test=weight`` in the bench of ``design.json``
+=====================  ==========================================================
+
+The model weighs each clamped extrinsic value as it is stored
+(Procyon-TDEC Specification, section 2.6), and the stored values are the
+priors of the next pass. Its self-check compares the rounding with a plain
+restatement at every value and code.
+The case generator decodes every segment at the code latched at its pass-0
+sync and resets the register at every reset and BIST run, like the other
+registers. Run from the patched copy, it writes the eleven case files of
+release 1.0 word for word as they are committed.
+
+A new event, the ready word, puts a configuration word on the port once a
+reset or BIST hold has begun and keeps it there, in every cycle, until it
+is accepted. The testbench fails the run unless the word is accepted at
+the fourth clock edge after ``rst_n`` rose, which is the first cycle of
+``in_ready`` (Procyon-TDEC Interface, section 9.1), or, after a BIST run,
+once the hold has ended and by the cycle in which ``in_ready`` must be
+high.
+
+5.2 Weight Run
+--------------
+
+The ``weight`` run sends seven segments on each channel at sigma 100 and
+four passes. The channels start at phases of 0, 37, 290 and 331 cycles, so
+the two channels of each decoder run nearly in phase and their jobs
+alternate. The main events are given in the following table.
+
+==================  ======================================================================
+Cycle               Event
+==================  ======================================================================
+100                 Weight 0x9C, codes 0, 3, 1 and 2 on channels 0 to 3
+438 to 769          Pass-0 syncs of segment 0
+6,000               Weight 0x5ABC while channel 2's segment 0 is in flight, which moves
+                    channel 2 to code 3, with value bits 15:8 set
+11,029 to 11,360    Pass-0 syncs of segment 1, channel 2 at code 3
+31,600              ``rst_n`` low for 20 cycles, with segment 2 in flight, and
+                    weight word 0x830000C6 on the port from cycle 31,601
+31,624              Weight word accepted at the fourth edge after ``rst_n`` rose, codes
+                    2, 1, 0 and 3
+32,211 to 32,542    Pass-0 syncs of segment 3 at the new codes, ring base 0
+52,700              BIST run started through the TAP with segment 4 in flight, and
+                    pass-0 words muted until cycle 59,000, so segment 5 is not sent
+52,828              BIST hold begun, pass-count word 0x810000BF on the port
+57,955              Pass-count word accepted in the first cycle of ``in_ready``
+63,984 to 64,315    Pass-0 syncs of segment 6 at code 0, channel 3 at three passes
+83,339              Error status read, 0x08
+==================  ======================================================================
+
+Segments 0, 1, 3 and 6 of every channel complete, and segments 2 and 4
+are abandoned. Every level and byte is compared with the model as in the
+other runs. The generator stops unless every complete segment gives other
+levels at each of the three codes that it does not use, so a code taken
+from another segment, another channel or the register instead of the
+descriptor shows at the feedback lanes. After the reset this shows that
+the word accepted in the first cycle of ``in_ready`` set the codes. After
+the BIST run it shows that the run cleared codes 2, 1 and 3 of channels
+0, 1 and 3, while the pass count shows the word of the first cycle.
+Channel 3's pass-1 resend of segment 4 is under way when the hold begins
+and goes on after it, so channel 3 alone ends with a sync error.
+
+The figures of the run on the RTL are given in the following table, in
+the columns of section 2.
+
+===============  ========  ======  =====  ===================  ======  ============
+Run              Complete  Levels  Bytes  Latency (positions)  Stalls  Finish slack
+===============  ========  ======  =====  ===================  ======  ============
+weight           16        60,238  3,216  335.2                112     2,345
+===============  ========  ======  =====  ===================  ======  ============
+
+5.3 Extrinsic Store Checker
+---------------------------
+
+The store checker (``tb/tdec_tb_store.sv``) is bound into the kit's 256x48
+model and finds the four extrinsic stores by their instance names
+(``g_store[c].u_sram.u_macro``) in the RTL or a flat netlist, as the fault
+modules of section 3.3 do. Store c belongs to channel c. Every functional
+write, an ``A_CLK`` edge with ``A_BIST_EN`` low and ``A_MEN`` and
+``A_WEN`` high, is given to the stream (segment, pass) whose next row lies
+at ``A_ADDR``. Each stream writes its 207 rows in window order, each window
+from its top row down, at ring row base + r. A stream counts only where
+readiness rules 4 and 5 of the Procyon-TDEC Specification, section 3.6, let
+its window start, because the passes of a segment share their rows and
+segment n + 1 shares 158 ring rows with segment n. The write must match
+exactly one stream, carry ``A_BM`` all ones, and carry in ``A_DIN`` the
+model's weighted row of that stream's own segment and pass, from the row
+file ``tests/cases/NAME_rows.hex``. A complete segment must have written
+all rows of every pass but its last. On every 256x48 macro the checker
+also holds ``A_MEN`` low in the cycles on either side of each change of
+``A_BIST_EN`` and in every cycle with ``A_BIST_EN`` high.
+
+A row written 144 cycles or more after the first level of its window lies
+in the next window time, because that level leaves at least 24 cycles into
+its own job's window time. The checker counts these rows and, from the
+first levels on the lane, those whose decoder then ran a job of the other
+channel at another code, which is the failing case of row E2 of the
+Procyon-TDEC Design Review, section 3. The counts of the ``weight`` run are
+given in the following table.
+
+=====  ============  ===================  ===============================
+Store  Rows written  In next window time  Beside the other channel's code
+=====  ============  ===================  ===============================
+0      2,989         74                   29
+1      2,988         74                   5
+2      2,988         74                   35
+3      2,781         69                   4
+=====  ============  ===================  ===============================
+
+The checker runs in an extra bench of the release 1.1 sign-off
+configuration, on the runs ``workload``, ``config``, ``slow_equalizer``
+and ``weight``, with 11,853, 6,984, 9,936 and 11,746 row writes. The
+first three are release 1.0 runs at code 0. They give the most ring
+traffic (``workload``), a pass-count change and a disabled channel
+(``config``), and rule-5 waits (``slow_equalizer``). Three faults made by
+hand in a copy of the patched RTL were caught by the checker in the
+``weight`` run: the code taken from the backward unit's current job, the
+code taken from the register instead of the descriptor, and truncation in
+place of rounding.
+
+The checker leaves the following out:
+
+- Writes through the BIST ports, which the March test judges itself.
+- The rows that a segment never wrote because a reset or a BIST run
+  abandoned it, its retirement cut it off or the run ended first. Only the
+  rows written before the stop are compared, and a functional write after
+  a reset or in a BIST hold matches no stream and fails.
+- The contents between a write and the reads of the next pass, which the
+  levels show.
+- The other runs of release 1.0, whose cases have no row files, and every
+  netlist, because ``gatesim`` runs only the main bench.
+
+5.4 Memory Fault Run
+--------------------
+
+``bist_fault`` stays an extra bench in release 1.1, with the files of the
+patched copy. A memory fault can only be made on a macro's read data,
+which the testbench reaches either by a ``bind`` into the SRAM model or by
+a hierarchical reference below ``dut``. The design check of ``signoff``
+fails the main bench on both, and neither the kit's model nor a port of
+``tdec`` offers another way in, so the run cannot join the main bench. It
+counts for coverage and mutants, and a release does not count it.
+
+5.5 Results
+-----------
+
+All eleven runs of the patched main bench printed ``BENCH PASS`` on the
+patched RTL in the bench check (``signoff run signoff/tdec_eco1.toml --only
+lock,design,bench``, out folder ``build/signoff-bench``). The ten runs of
+release 1.0 repeated every figure and count of sign-off run 8 at code 0,
+and ``channel_msps`` was 10.7627 Msymbol/s on each channel, as in release
+1.0. In the baseline of the mutant check the main bench took 8.7 s, the
+store bench 5.1 s and ``bist_fault`` 0.2 s.
+
+The coverage and mutant checks were run with both extra benches
+(``signoff run signoff/tdec_eco1.toml --only coverage,mutants``, out
+folder ``build/signoff-mut``). Their figures are given in the following
+table.
+
+===========================  =================  ============
+Figure                       Release 1.1        Threshold
+===========================  =================  ============
+Line coverage                942 of 942         90 %
+Branch coverage              426 of 426         90 %
+Mutants, all modules         30 of 30           85 % (26)
+Mutants, control logic       18 of 20           70 % (14)
+===========================  =================  ============
+
+The main bench alone reaches every line and branch and catches 27 of the
+30 mutants. The draw of the patched RTL numbers release 1.0's mutants 7
+and 17 as 8 and 17, and ``bist_fault`` catches both. Mutant 27 holds the
+enable of extrinsic store 1 high in every cycle, like mutant 26 of release
+1.0, and the store checker catches it in the ``weight`` run, because
+``A_MEN`` is then high as ``A_BIST_EN`` rises. Mutant 0 was set
+aside by rule as in release 1.0. The two survivors are mutants 103 and 105
+of section 3.5. Their proofs of section 3.4 were repeated on the patched
+RTL with the mutation patches of ``tests/cases/`` and passed, mutant 103 at
+depth 3 with 1,244 matched bits and mutant 105 at depth 1 with 4,913.

@@ -141,7 +141,8 @@ layout-picture: $(BUILD)/10_final.odb
 # sign-off run's current files, bench logs and gate-level build, and the
 # path tables and layout picture of the run record. The kit's extra DRC
 # rules run on the final GDS in the background from the start. Every check
-# runs even when one fails, and the target fails if any of them did.
+# runs even when one fails, and the target fails if any of them did. The
+# ECO of release 1.1 and its own sign-off follow (flow/eco1.mk).
 SIGNOFF_JOBS   ?= 10
 EXTRA_DRC_CFG  ?= signoff/$(DESIGN)-extra-rules.toml
 EXTRA_DRC_OUT  ?= build/signoff-extra/$(DESIGN)
@@ -159,6 +160,7 @@ signoff: $(BUILD)/10_final.gds
 	tail -n 4 $(CHECKS)/extra_drc.log; \
 	grep -q '^PASS  drc' $(CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(CHECKS)/extra_drc.log"; rc=1; }; \
 	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff.log || { echo "FAIL: sign-off did not end SIGNOFF PASS"; rc=1; }; \
+	$(MAKE) eco1-signoff || rc=1; \
 	exit $$rc
 
 # Every own check on the final layout and the sign-off run's results

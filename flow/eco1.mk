@@ -196,3 +196,44 @@ eco1-frozen-case:
 	  cat $(CHECKS)/eco_frozen_case.log; echo "eco_frozen.py passed a removed cell outside the table"; exit 1; \
 	fi
 	grep 'FAIL: _000001_ is removed by the ECO but not excepted' $(CHECKS)/eco_frozen_case.log
+
+# An abstract whose clk pin moved by 0.42 um must fail the pin comparison
+.PHONY: eco1-lef-pins-case
+eco1-cases: eco1-lef-pins-case
+eco1-lef-pins-case:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/lef_pins_compare.py tests/cases/eco_lef_pins/reference.lef tests/cases/eco_lef_pins/moved_clk.lef \
+	    > $(CHECKS)/eco_lef_pins_case.log 2>&1; then \
+	  cat $(CHECKS)/eco_lef_pins_case.log; echo "lef_pins_compare.py passed a moved pin"; exit 1; \
+	fi
+	grep "FAIL: clk differs: 'RECT 0 917.13 1 917.43 ;' became 'RECT 0 917.55 1 917.85 ;'" $(CHECKS)/eco_lef_pins_case.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# The views of release 1.0's make views, from the ECO's database and its
+# sign-off run. The abstract must keep release 1.0's pins, and the list of
+# changes tells chip integration which views to take again.
+ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views-work VIEWS_LOGS=$(ECO_BUILD)/logs \
+                VIEWS_DB=$(ECO_BUILD)/12_final.odb VIEWS_DEF=$(ECO_BUILD)/12_final.def \
+                VIEWS_NETLIST=$(ECO_BUILD)/12_final.v VIEWS_GDS=$(ECO_BUILD)/12_final.gds \
+                VIEWS_SIGNOFF=$(ECO_OUT) SIGNOFF_CFG=$(ECO_CFG) ROUTE_TRIAL_WORK=$(ECO_BUILD)/route-trial \
+                VIEWS_TIMING_WORK=$(ECO_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
+                VIEWS_PREVIOUS=$(BUILD)/views/MANIFEST.sha256
+
+.PHONY: eco1-views
+eco1-views: $(ECO_BUILD)/12_final.gds $(BUILD)/views/MANIFEST.sha256
+	$(MAKE) $(ECO_VIEW_VARS) views
+	$(PYTHON) scripts/lef_pins_compare.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
+	  2>&1 | tee $(ECO_BUILD)/logs/views_pins.log
+
+# The row checker's bench on the ECO's final netlist, built as sign-off's
+# gate-level check builds the main bench, from four starts
+.PHONY: eco1-check-rows
+eco1-checks: eco1-check-rows
+eco1-check-rows:
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON) scripts/bist_fault_netlist.py $(ECO_OUT)/gatesim/final --out $(ECO_CHECKS)/store_rows \
+	  --file tdec_tb_store.sv --test workload --test config --test slow_equalizer --test weight 2>&1 \
+	  | tee $(ECO_CHECKS)/store_rows.log

@@ -33,8 +33,13 @@ views: $(VIEWS)/MANIFEST.sha256
 	$(MAKE) --no-print-directory check-views-timing check-abstract-route
 	ls -l $(VIEWS)
 
+# A later release lists which views changed since the one before
+VIEWS_CHANGES  ?=
+VIEWS_PREVIOUS ?=
+
 $(VIEWS)/MANIFEST.sha256: $(addprefix $(VIEWS)/,$(VIEWS_FILES)) scripts/views_manifest.py
-	$(PYTHON) scripts/views_manifest.py $(VIEWS) --expect $(VIEWS_FILES) --out $@ 2>&1 | tee $(VIEWS_LOGS)/views_manifest.log
+	$(PYTHON) scripts/views_manifest.py $(VIEWS) --expect $(VIEWS_FILES) $(VIEWS_CHANGES) --out $@ \
+	  $(if $(VIEWS_CHANGES),--previous $(VIEWS_PREVIOUS) --changes $(VIEWS_CHANGES)) 2>&1 | tee $(VIEWS_LOGS)/views_manifest.log
 
 # ----------------------------------------------------------------------------
 # Layout and netlist
