@@ -190,9 +190,9 @@ four cases in the following table.
        from the backward unit's job at that moment, the weight stores a
        value of 8 as 5, and pass 2 differs from the model.
      - Medium
-     - The weight is read from the descriptor that the row's own job tag
-       names, the tag that also sets the row address and the feedback
-       channel.
+     - The code travels in the job tag that sets the row address and the
+       feedback channel, taken from the descriptor of the job's buffer when
+       the soft-symbol unit starts the job.
      - Run ``weight``, with the two channels of each decoder at different
        codes, and its extrinsic row assertion
    * - E3

@@ -1,8 +1,10 @@
 # Registers that the weight patch adds or whose next state it changes
 
-# Weight register and the descriptors' codes (new)
+# Weight register, the descriptors' codes and the soft-symbol units' job
+# codes (new)
 u_cfg_registers.channel_weight[*]$*
 u_iw_writer.desc_weight[*]$*
+g_decoder[*].u_dec_core.u_ss.weight[*]$*
 
 # Extrinsic row assembly and row write data: bits 11:0 take the weighted
 # values of the two newest symbols

@@ -97,33 +97,56 @@ diff -ruN a/rtl/ss_unit.sv b/rtl/ss_unit.sv
  
    input  logic        start,
    input  logic        start_alive,
-@@ -99,6 +100,33 @@
+@@ -48,6 +49,7 @@
+   logic [1:0] pass;
+   logic       last;
+   logic [7:0] ring_base;
++  logic [1:0] weight;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -56,12 +58,14 @@
+       pass      <= 2'd0;
+       last      <= 1'b0;
+       ring_base <= 8'd0;
++      weight    <= 2'd0;
+     end else if (start) begin
+       alive     <= start_alive;
+       buffer    <= start_buffer;
+       pass      <= start_pass;
+       last      <= start_last;
+       ring_base <= start_ring_base;
++      weight    <= desc_weight[start_buffer];
+     end else if (!live) begin
+       alive <= 1'b0;
+     end
+@@ -99,6 +103,33 @@
    end
  
    // --------------------------------------------------------------------------
 +  // Extrinsic weight
 +  // --------------------------------------------------------------------------
 +
-+  // The code comes from the descriptor of the job's own buffer, which stays
-+  // latched while the job is live, so the rows that the pipeline writes in
-+  // the first cycles of the next window time keep their segment's weight.
-+  // The magnitude is rounded, ties away from zero, so both signs weigh
-+  // alike.
++  // The code is taken from the descriptor of the job's buffer into the job
++  // tag at its start, so the rows that the pipeline writes in the first
++  // cycles of the next window time keep their segment's weight, and no
++  // descriptor select lies on the row path. Rounding the magnitude with
++  // ties away from zero is the signed product plus 4, or plus 3 for a
++  // negative value, shifted right by 3, which keeps one carry chain on
++  // the row path.
 +  function automatic logic [5:0] weigh(input logic [5:0] value, input logic [3:0] numerator);
-+    logic [4:0] magnitude;
-+    logic [8:0] product;
-+    logic [5:0] rounded;
-+    magnitude = value[5] ? 5'(-value) : value[4:0];
-+    product   = 9'(magnitude) * 9'(numerator) + 9'd4;
-+    rounded   = {1'b0, product[7:3]};
-+    return value[5] ? -rounded : rounded;
++    logic signed [9:0] product;
++    logic signed [9:0] rounded;
++    product = 10'(signed'(value)) * signed'(10'(numerator));
++    rounded = (product + (value[5] ? 10'sd3 : 10'sd4)) >>> 3;
++    return rounded[5:0];
 +  endfunction
 +
 +  logic [3:0] numerator;
 +  logic [5:0] weighted2;
 +  logic [5:0] weighted1;
 +
-+  assign numerator = 4'd8 - 4'(desc_weight[buffer]);
++  assign numerator = 4'd8 - 4'(weight);
 +  assign weighted2 = weigh(extrinsic2, numerator);
 +  assign weighted1 = weigh(extrinsic1, numerator);
 +
@@ -131,7 +154,7 @@ diff -ruN a/rtl/ss_unit.sv b/rtl/ss_unit.sv
    // Row assembly
    // --------------------------------------------------------------------------
  
-@@ -113,7 +141,7 @@
+@@ -113,7 +144,7 @@
        assembly_next = {assembly[45:0], decision2, decision1};
        row_complete  = decision_index == 5'd0;
      end else begin

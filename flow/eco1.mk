@@ -160,10 +160,13 @@ eco1-signoff: $(ECO_BUILD)/12_final.gds
 	grep -q '^SIGNOFF PASS' $(ECO_CHECKS)/signoff.log || { echo "FAIL: sign-off of release 1.1 did not end SIGNOFF PASS"; rc=1; }; \
 	exit $$rc
 
-# The own checks of release 1.0, on the ECO's layout, netlist and sign-off run
+# The own checks of release 1.0, on the ECO's layout, netlist and sign-off
+# run. Mutants 103 and 105 survive on the patched RTL too, and their proofs
+# run on the patched copy.
 eco1-checks: eco1-check-floorplan eco1-dry-run
 	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) $(ECO_CHECK_VARS) check-xprop check-scan check-em check-em-grid check-trunk \
-	  check-latency check-bist check-bist-fault check-antenna-strict metal-density
+	  check-latency check-bist check-bist-fault check-antenna-strict metal-density \
+	  check-mutant-103 check-mutant-105 MUTANT_DESIGN=$(ECO_SRC)/design.json MUTANT_ROOT=$(ECO_SRC) MUTANT_PROOFS=$(ECO_CHECKS)/mutants
 
 eco1-check-floorplan: $(ECO_BUILD)/12_final.odb
 	@mkdir -p $(ECO_CHECKS)
@@ -237,3 +240,11 @@ eco1-check-rows:
 	$(PYTHON) scripts/bist_fault_netlist.py $(ECO_OUT)/gatesim/final --out $(ECO_CHECKS)/store_rows \
 	  --file tdec_tb_store.sv --test workload --test config --test slow_equalizer --test weight 2>&1 \
 	  | tee $(ECO_CHECKS)/store_rows.log
+
+# Slow-corner paths into the changed and new registers of the synthesized
+# patch, ideal clocks and no wires, before any ECO work
+.PHONY: eco1-synth-timing
+eco1-synth-timing: $(ECO_BUILD)/cones.tsv
+	@mkdir -p $(ECO_BUILD)/reports
+	ECO_NETLIST=$(ECO_BUILD)/1_synth_named.v ECO_SDC=flow/sdc/func.sdc ECO_CONES=$< \
+	  $(STA) scripts/eco_synth_timing.tcl 2>&1 | tee $(ECO_BUILD)/reports/synth_timing.rpt

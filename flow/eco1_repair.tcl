@@ -41,12 +41,12 @@ if {$electrical == 0 && $setup >= 0.0 && $hold >= 0.0} {
 }
 
 # ----------------------------------------------------------------------------
-# Cells that repair may change
+# Repair
 # ----------------------------------------------------------------------------
 
-# Only the cells of the patch and of earlier repair may be resized. Every
-# cell of the start database is kept as it is and where it is, and repair
-# adds buffers in free sites.
+# Repair may resize cells and add buffers in free sites. It removes no
+# buffer, clones no gate and swaps no pins, so every start cell stays, and
+# a start cell that it resized must keep its place.
 set patch_cells {}
 set channel [open $::env(ECO_NEW_CELLS)]
 while {[gets $channel name] >= 0} {
@@ -66,8 +66,7 @@ remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [plain_name $inst]]} {
-    dict set kept $inst 1
-    $inst setDoNotTouch 1
+    dict set kept $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
 }
 set before {}
@@ -77,27 +76,70 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal
 
-# New cells move, start cells stay
-set start_status {}
-dict for {inst flag} $kept {
-  $inst setDoNotTouch 0
-  dict set start_status $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+set names {}
+foreach inst [$block getInsts] {
+  dict set names $inst 1
 }
-detailed_placement
-dict for {inst status} $start_status {
-  $inst setPlacementStatus $status
+set resized {}
+dict for {inst entry} $kept {
+  if {![dict exists $names $inst]} {
+    error "ECO repair: a start cell was removed"
+  }
+  if {[[$inst getMaster] getName] ne [lindex $entry 0]} {
+    dict set resized $inst 1
+  }
+}
+puts "ECO repair round $round: [dict size $resized] start cells resized"
+
+# New cells and resized start cells are legalized with the other start
+# cells locked. A resized start cell that would have to move takes its old
+# size back, and the new cells are legalized again around it.
+proc legalize {movable} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable $inst] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+}
+
+set movable $resized
+foreach inst [$block getInsts] {
+  if {![dict exists $kept $inst]} {
+    dict set movable $inst 1
+  }
+}
+legalize $movable
+set restored 0
+dict for {inst flag} $resized {
+  lassign [dict get $kept $inst] master location status
+  if {[$inst getLocation] ne $location} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation {*}$location
+    dict unset movable $inst
+    incr restored
+  }
+}
+if {$restored > 0} {
+  puts "ECO repair round $round: $restored resized start cells would move and keep their old size"
+  legalize $movable
+}
+dict for {inst entry} $kept {
+  $inst setPlacementStatus [lindex $entry 2]
+  if {[$inst getLocation] ne [lindex $entry 1]} {
+    error "ECO repair: start cell [plain_name $inst] moved"
+  }
 }
 
 set added 0
 set channel [open $::env(ECO_NEW_CELLS) a]
 foreach inst [$block getInsts] {
-  set name [plain_name $inst]
-  if {![dict exists $patch_cells $name] && ![dict exists $kept $inst]} {
-    puts $channel $name
+  if {![dict exists $kept $inst] && ![dict exists $patch_cells [plain_name $inst]]} {
+    puts $channel [plain_name $inst]
     incr added
   }
 }

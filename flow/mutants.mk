@@ -3,6 +3,8 @@
 # ============================================================================
 
 MUTANT_PROOFS ?= $(CHECKS)/mutants
+MUTANT_DESIGN ?= $(DESIGN_JSON)
+MUTANT_ROOT   ?= .
 
 .PHONY: check-mutants-equiv check-mutants-equiv-case
 
@@ -48,7 +50,7 @@ MUTANT_103_DIFFER = fwd_window u_scheduler.fwd_window u_sequencer.fwd_window \
 .PHONY: check-mutant-103
 check-mutant-103:
 	@mkdir -p $(MUTANT_PROOFS)
-	$(PYTHON) scripts/prove_mutant.py --name 103 --patch tests/cases/mutant_103.patch --top equiv_scheduler \
+	$(PYTHON) scripts/prove_mutant.py --name 103 --patch tests/cases/mutant_103.patch --design $(MUTANT_DESIGN) --root $(MUTANT_ROOT) --top equiv_scheduler \
 	    --helper tb/equiv_scheduler.sv $(foreach name,$(MUTANT_103_DIFFER),--differ '$(name)') --depth 3 \
 	    --out $(MUTANT_PROOFS)/103 2>&1 | tee $(MUTANT_PROOFS)/103.log
 
@@ -61,7 +63,7 @@ MUTANT_105_DIFFER = g_buffer[1].g_stream[1].word_count u_count_observer.count
 .PHONY: check-mutant-105
 check-mutant-105:
 	@mkdir -p $(MUTANT_PROOFS)
-	$(PYTHON) scripts/prove_mutant.py --name 105 --patch tests/cases/mutant_105.patch --top iw_writer \
+	$(PYTHON) scripts/prove_mutant.py --name 105 --patch tests/cases/mutant_105.patch --design $(MUTANT_DESIGN) --root $(MUTANT_ROOT) --top iw_writer \
 	    --helper tb/equiv_iw_writer.sv $(foreach name,$(MUTANT_105_DIFFER),--differ '$(name)') --depth 1 \
 	    --out $(MUTANT_PROOFS)/105 2>&1 | tee $(MUTANT_PROOFS)/105.log
 

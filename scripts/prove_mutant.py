@@ -23,6 +23,7 @@ parser.add_argument("--blackbox", action="append", default=[],
 parser.add_argument("--depth", type=int, default=1, help="induction depth")
 parser.add_argument("--bmc", type=int, default=24, help="cycles searched for a difference when the proof fails")
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--root", default=".", help="folder that the patch's paths start from")
 parser.add_argument("--timeout", type=int, default=900)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -47,7 +48,7 @@ for source in sources:
     target.parent.mkdir(parents=True, exist_ok=True)
     shutil.copyfile(source, target)
 
-result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(mutant), "-i",
+result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(mutant / args.root), "-i",
                          str(pathlib.Path(args.patch).resolve())], capture_output=True, text=True)
 if result.returncode != 0:
     sys.exit(f"FAIL: {label}: {args.patch} does not apply\n{result.stdout}{result.stderr}")
