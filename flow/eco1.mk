@@ -112,14 +112,28 @@ $(ECO_BUILD)/11_repair2.odb: $(ECO_BUILD)/stamps/11_repair2
 	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_repair2.log
 	@test -s $@
 
+# The last setup misses, on the extracted wires of the second round, and the
+# orientation that the second round's size revert left on two start cells
+$(ECO_BUILD)/stamps/11_fix: $(ECO_BUILD)/11_repair2.odb FORCE
+	$(call stamp,$< flow/eco1_fix.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
+
+$(ECO_BUILD)/11_fix.odb: $(ECO_BUILD)/stamps/11_fix
+	@rm -f $@
+	EXTRACT_DB=$(ECO_BUILD)/11_repair2.odb EXTRACT_SPEF=$(ECO_BUILD)/11_repair2.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_extract3.log
+	BUILD=$(ECO_BUILD) ECO_INPUT=$(ECO_BUILD)/11_repair2.odb ECO_SPEF=$(ECO_BUILD)/11_repair2 \
+	  ECO_NEW_CELLS=$(ECO_BUILD)/reports/new_cells_repair2.txt ECO_NETS=$(ECO_BUILD)/reports/nets_fix.txt \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_fix.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_fix.log
+	@test -s $@
+
 # The patch's registers carry their final names, so none is renamed
-$(ECO_BUILD)/stamps/12_final: $(ECO_BUILD)/11_repair2.odb FORCE
+$(ECO_BUILD)/stamps/12_final: $(ECO_BUILD)/11_fix.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(ECO_BUILD)/stamps/12_gds: $(ECO_BUILD)/12_final.odb FORCE
 	$(call stamp,$(ECO_BUILD)/12_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
 
 $(ECO_BUILD)/12_final.odb: $(ECO_BUILD)/stamps/12_final
-	BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_BUILD)/11_repair2.odb FINISH_OUTPUT=$@ REGISTER_NAMES=/dev/null \
+	BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_BUILD)/11_fix.odb FINISH_OUTPUT=$@ REGISTER_NAMES=/dev/null \
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/12_final.log
 
 $(ECO_BUILD)/12_final.gds: $(ECO_BUILD)/stamps/12_gds
@@ -154,6 +168,7 @@ eco1-signoff: $(ECO_BUILD)/12_final.gds
 	signoff run $(ECO_CFG) --record -j $(SIGNOFF_JOBS) --out $(ECO_OUT) 2>&1 | tee $(ECO_CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k eco1-checks || rc=1; \
 	$(MAKE) -k path-tables PATHS_SIGNOFF=$(ECO_OUT) BUILD=$(ECO_BUILD) || rc=1; \
+	$(MAKE) -k eco1-pictures || rc=1; \
 	wait $$drc || rc=1; \
 	tail -n 4 $(ECO_CHECKS)/extra_drc.log; \
 	grep -q '^PASS  drc' $(ECO_CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(ECO_CHECKS)/extra_drc.log"; rc=1; }; \
@@ -215,8 +230,8 @@ eco1-lef-pins-case:
 # Hand-off views of release 1.1
 # ----------------------------------------------------------------------------
 
-# The views of release 1.0's make views, from the ECO's database and its
-# sign-off run. The abstract must keep release 1.0's pins, and the list of
+# The same views as release 1.0's, from the ECO's database and its sign-off
+# run. The abstract must keep release 1.0's pins, and the list of
 # changes tells chip integration which views to take again.
 ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views-work VIEWS_LOGS=$(ECO_BUILD)/logs \
                 VIEWS_DB=$(ECO_BUILD)/12_final.odb VIEWS_DEF=$(ECO_BUILD)/12_final.def \
@@ -225,9 +240,9 @@ ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views-work VIEW
                 VIEWS_TIMING_WORK=$(ECO_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
                 VIEWS_PREVIOUS=$(BUILD)/views/MANIFEST.sha256
 
-.PHONY: eco1-views
-eco1-views: $(ECO_BUILD)/12_final.gds $(BUILD)/views/MANIFEST.sha256
-	$(MAKE) $(ECO_VIEW_VARS) views
+.PHONY: views
+views: $(ECO_BUILD)/12_final.gds $(BUILD)/views/MANIFEST.sha256
+	$(MAKE) $(ECO_VIEW_VARS) block-views
 	$(PYTHON) scripts/lef_pins_compare.py $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
 	  2>&1 | tee $(ECO_BUILD)/logs/views_pins.log
 
@@ -248,3 +263,11 @@ eco1-synth-timing: $(ECO_BUILD)/cones.tsv
 	@mkdir -p $(ECO_BUILD)/reports
 	ECO_NETLIST=$(ECO_BUILD)/1_synth_named.v ECO_SDC=flow/sdc/func.sdc ECO_CONES=$< \
 	  $(STA) scripts/eco_synth_timing.tcl 2>&1 | tee $(ECO_BUILD)/reports/synth_timing.rpt
+
+# Pictures of the layout and of the ECO's cells among the macros
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO_BUILD)/12_final.odb
+	PICTURE_DB=$< PICTURE_CELLS=all PICTURE_OUT=$(ECO_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/eco1_picture.tcl 2>&1 | tee $(ECO_BUILD)/logs/picture.log
+	PICTURE_DB=$< PICTURE_CELLS=$(ECO_BUILD)/reports/new_cells_repair2.txt PICTURE_OUT=$(ECO_BUILD)/reports/eco_cells.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco1_picture.tcl 2>&1 | tee -a $(ECO_BUILD)/logs/picture.log

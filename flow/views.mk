@@ -24,14 +24,17 @@ VIEWS_FILES     = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
                   $(foreach mode,$(VIEWS_MODES),$(DESIGN)_$(mode).sdc) \
                   $(DESIGN)_pins.tsv $(DESIGN)_ir.rpt $(DESIGN)_ir.png $(DESIGN)_em.rpt
 
-.PHONY: views views-cases views-lef-case views-sdc-case views-spef-case views-pins-case views-power-case \
-        views-manifest-case
+.PHONY: block-views views-1.0 views-cases views-lef-case views-sdc-case views-spef-case views-pins-case \
+        views-power-case views-manifest-case
 
 # The models and the abstract are delivered only when the chip's tools read
-# them as the flat block behaves
-views: $(VIEWS)/MANIFEST.sha256
+# them as the flat block behaves. make views builds the current release's
+# views (flow/eco1.mk), and views-1.0 those of release 1.0.
+block-views: $(VIEWS)/MANIFEST.sha256
 	$(MAKE) --no-print-directory check-views-timing check-abstract-route
 	ls -l $(VIEWS)
+
+views-1.0: block-views
 
 # A later release lists which views changed since the one before
 VIEWS_CHANGES  ?=
