@@ -9,7 +9,9 @@ the west edge and the Reed-Solomon decoders on the east edge. The clock and
 reset pins are on the west edge, the test pins on the south edge, and the
 north edge holds only supply taps.
 
-The views and the figures in these notes are those of release 1.0: the
+Release 1.1 changes the block's function by one register and changes no
+pin, and section 10 lists what changed for the chip. Elsewhere the views
+and the figures in these notes are those of release 1.0: the
 final database of run release-1.0, built from a clean checkout, its
 sign-off run 8 and ``make views`` on both, at commit d65eec4. The abstract
 and the timing models were made again from the same database in run
@@ -626,3 +628,38 @@ The following was not checked, and the chip team must judge it.
   block (section 8 gives the unfilled densities).
 - Antenna effects of chip wires that end on the block's pins were not
   checked.
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the extrinsic weight register at configuration address 3
+(Procyon-TDEC Interface, section 2.3). Its reset value gives exactly the
+behaviour of release 1.0, and release 1.0 ignores a write to address 3,
+so the equalizer's configuration stream can hold the word for both. No
+pin, pin order, outline, supply tap or power grid shape changed. The block
+was built as a functional ECO on release 1.0's final database, which moved
+no cell of release 1.0 (run release-1.1).
+
+The views of release 1.1 are built by ``make views`` from the ECO's
+database and its sign-off run, in ``build/tdec_eco1/views``. Its abstract
+is compared pin by pin, shape by shape, with release 1.0's
+(``scripts/lef_pins_compare.py``) and must equal it, and ``CHANGES.txt``
+in the views folder lists every view as changed or unchanged against
+release 1.0's manifest. The netlist, the GDS, the timing models and the
+SPEF change with the ECO. These views have not been built yet, because
+the sign-off of release 1.1 has not ended (README), so chip integration
+keeps release 1.0's views until then.
+
+The requirements allow 2 % of 1.2 V of static drop per rail at 1.25 times
+peak power for block and chip grid together, and the two drops add. The
+block's own drop at that power and the share left to the chip grid up to
+the taps are given in the following table, from sign-off run 8 of release
+1.0. The ECO adds about 1,000 cells to 94,663 and does not touch the grid,
+and its own drop is to be read from its sign-off run.
+
+====  ===========  ============  ======================
+Rail  Block drop   Chip share    Chip share (mV)
+====  ===========  ============  ======================
+VDD   1.25 %       0.75 %        9.00
+VSS   1.12 %       0.88 %        10.55
+====  ===========  ============  ======================

@@ -82,9 +82,57 @@ puts "ECO fix: $flipped start cells take their row's orientation again"
 # Setup
 # ----------------------------------------------------------------------------
 
-# The repair's buffers on the release's nets that the cones load were sized
-# on estimated wires. Only the patch's and repair's cells are resized here,
-# on the extracted wires, and every start cell stays as it is.
+# The misses are release paths from registers whose output nets the cones
+# now load with long wires to the new cells. On every net of a missing
+# path that drives cells of the patch as well as start cells, the patch's
+# loads move behind one buffer of their own beside the net's driver, so
+# that the start cells see their old wire again.
+set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
+puts "ECO fix: [llength $paths] missing paths"
+set nets {}
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets $net 1
+    }
+  }
+}
+set shielded 0
+dict for {net flag} $nets {
+  set patch_loads {}
+  set start_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[dict exists $patch_cells [plain_name $load]]} {
+      lappend patch_loads [get_full_name [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]]
+    } elseif {![string match sg13g2_antennanp* [[$load getMaster] getName]]} {
+      incr start_loads
+    }
+  }
+  if {[llength $patch_loads] == 0 || $start_loads == 0} continue
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $patch_loads] \
+    -location [list [dbu $x] [dbu $y]] -buffer_name eco1_shield -net_name eco1_shield
+  incr shielded
+  puts "ECO fix: [plain_name $net] drives [llength $patch_loads] cells of the patch through a buffer of their own"
+}
+puts "ECO fix: $shielded nets shielded"
+
+# New buffers and cells of the patch may be resized on the missing paths
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [plain_name $inst]] && [string match eco1_shield* [$inst getName]]} {
+    dict set patch_cells [plain_name $inst] 1
+  }
+}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [plain_name $inst]]} {
     $inst setDoNotTouch 1
@@ -95,6 +143,8 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+report_worst_slack -max
+report_tns
 
 set start_status {}
 foreach inst [$block getInsts] {

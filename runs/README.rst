@@ -36,6 +36,8 @@ release-1.0  309624e  GDS, sign-off run 8 (PASS),     +0.194      0            +
                       release run
 views-1      309624e  views of release-1.0's final    n/r         n/r          n/r     n/r              n/r  models within 6.62 ps,
                       database                                                                               trial route clean
+release-1.1  6adbf16  ECO on release-1.0, repaired,   -0.440      -2.427       >= 0    n/r              n/r  824 added, 146 removed,
+                      sign-off attempt (FAIL)                                                                0 moved (patch)
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -43,4 +45,7 @@ the slow corner for setup and the fast corner for hold, on the extracted
 final database; its record gives the rest. The taps-1 trials changed
 only the supply taps of a copy of route-7's final database and are given in
 section 8 of route-7's record. Run views-1 made the abstract and the timing models again from
-release-1.0's final database and checked them with a trial route and flat timing.
+release-1.0's final database and checked them with a trial route and flat timing. Run
+release-1.1 is the ECO of release 1.1 on release-1.0's final database, with the RTL of the
+patch in eco/ at 6adbf16; its figures are those of the sign-off attempt on the repaired
+database, whose hold items passed, and which stopped before DRC.

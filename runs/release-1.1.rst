@@ -55,3 +55,108 @@ ECO ran, and stand as goals in ``signoff/tdec_eco1-base.toml``: at most
 1,000 cells added (812 from the cones, the rest for clock twins, repair
 buffers and diodes), at most 146 removed (the dry run's list), no cell
 moved and at most 2,000 nets rerouted.
+
+2 First Patch
+=============
+
+The first form of the patch read each row's code from the descriptor that
+the job's buffer names, at the moment of the write, and rounded the
+magnitude with three carry chains in series (absolute value, rounding
+add, sign). On release 1.0's database, placed and routed as section 3
+describes, the row paths missed setup at the slow corner by 4.10 ns on
+the extracted wires, before repair:
+
+::
+
+    dec_buffer_write_data[196]$_DFFE_PP_/D   9.11   13.20   -4.10 (VIOLATED)
+    g_decoder[1].u_dec_core.u_ss.buffer[0]$_DFFE_PN0P_/Q  fanout 10  slew 0.804
+
+The path ran from the job's buffer register through the descriptor
+select and the three chains (27 cells). The patch now takes the code into
+the soft-symbol unit's job tag when the job starts, which is the same
+descriptor, since a descriptor is not written again while its job is
+live, and computes the rounding as the signed product plus 4, or plus 3
+for a negative value, shifted right by 3. The two forms agree at every
+value from -31 to 31 and every code (an Icarus run of both), and the
+bench and the row checker pass on the new form. Synthesized slack into
+the row registers rose from 0.47 ns to more than 1.8 ns.
+
+3 ECO Stages
+============
+
+The stages of ``flow/eco1.mk`` run after release 1.0's own. Their tool
+lines are given below.
+
+``scripts/eco_cones.py`` takes the cones from the patched netlist by
+register name. A cone ends at register and macro outputs, ports, and named
+nets of the released netlist, such as the functional reset, so that no
+shared signal gets a second source. Buffers inside a cone are not copied,
+since repair sizes and buffers the copy on its placed wires.
+
+::
+
+    eco_cones: 76 changed registers (28 new), 790 cone cells, 196 boundary nets
+
+The dry run (``make eco1-dry-run``) lists the 146 cells that drive only
+the old cones of the 48 changed registers, and ``scripts/eco_frozen.py``
+writes them into the frozen table and fails when the table and the list
+differ. ``flow/eco1_patch.tcl`` then removes them, creates the new cells,
+places each where its neighbours pull it and legalizes them with every
+start cell locked, joins each new register to a clock leaf of its own root
+and to a scan chain, and routes the changed nets.
+
+::
+
+    ECO: 818 new cells legalized, mean move 7.3 um
+    ECO: 6 clock buffer twins added
+    ECO: scan chains before: 1608 1608 1608 1607 1608 1608 1608 1607
+    ECO: scan chains after: 1612 1612 1611 1611 1611 1611 1611 1611
+    ECO: 1121 nets routed again
+
+Every free-running clock leaf near the new registers already drove 8
+loads, so six leaf drivers got a twin of the same size on the same input
+net, placed among the new registers. Each twin's input net keeps at most 8
+loads. The router left no violation, and one round of diodes cleared 8
+antenna nets.
+
+``flow/eco1_repair.tcl`` repairs in two rounds on extracted parasitics.
+It resizes cells and adds buffers, removes no buffer, clones no gate and
+swaps no pins, and a start cell whose larger size would have to move takes
+its old size back.
+
+::
+
+    ECO repair round 1: 8 slew and capacitance violations, setup -1.272 ns, hold 0.041 ns
+    ECO repair round 1: 20 start cells resized
+    ECO repair round 1: 8 resized start cells would move and keep their old size
+    ECO repair round 1: 125 cells added
+    ECO repair round 2: 1 slew and capacitance violations, setup -0.821 ns, hold 0.050 ns
+    ECO repair round 2: 10 resized start cells would move and keep their old size
+    ECO repair round 2: 5 cells added
+
+4 Sign-off Attempt on the Repaired Database
+===========================================
+
+A sign-off run on the final database of the second repair round (output
+``build/signoff/tdec_eco1``, stopped after its first 20 checks) failed
+two checks and passed lock, design, bench (15 items), structure,
+placement, antenna, coverage, equiv, crossings, macros, parasitics,
+electrical, corners and gatesim (22 items, the weight run among them, on
+the ECO's netlist). The failures were these.
+
+::
+
+    FAIL  slack  setup/func/slow_1p08V_125C: -0.43985 ns, desc_valid[4]$_DFFE_PN0P_/Q to
+          g_decoder[1].u_dec_core.u_scheduler.rank_q[15]$_DFFE_PP_/D; 9 of 26883 endpoints miss
+    FAIL  grid   connected/VSS: 12 pins and shapes are cut off: wire34391/VSS, _234973_/VSS, ...
+
+The setup misses are release 1.0 paths from the descriptors' valid bits,
+which the new cones now load: the repair's buffer on ``desc_valid[4]``
+drove 174 fF as a ``sg13g2_buf_1`` (0.90 ns). The grid failure is a fault
+of the repair script. Its size revert put two start cells back in place
+but kept the orientation that the legalizer had given their larger size,
+so their supply pins missed the rails. ``flow/eco1_fix.tcl``, a stage on
+the repaired database, gives both cells their row's orientation again and
+sizes up the slowest stages of every missing path: cells of the ECO to
+the next size, start cells only where the larger size fits in free sites
+beside them.
