@@ -160,3 +160,45 @@ the repaired database, gives both cells their row's orientation again and
 sizes up the slowest stages of every missing path: cells of the ECO to
 the next size, start cells only where the larger size fits in free sites
 beside them.
+
+5 Fix Stage
+===========
+
+The first form of the fix stage sized up the slowest stages of the 21
+missing paths (flow SDC, extracted wires of the second round) and made
+them worse, because each larger cell loaded the stage before it:
+
+::
+
+    ECO fix: pass 1, 21 missing paths, 31 stages resized, worst -0.501 ns
+    ECO fix: pass 2, 7 missing paths, 3 stages resized, worst -0.527 ns
+    ECO fix: pass 3, 5 missing paths, 4 stages resized, worst -0.535 ns
+
+The stage now moves the patch's loads on every net of a missing path that
+also drives start cells behind one buffer of their own beside the net's
+driver, and then sizes only the patch's cells. It shielded 5 nets and left
+-0.50 ns (TNS -3.64 ns) on the flow's estimate, because the slow stages
+of the worst path are the repair's own buffers on ``desc_valid[4]``, whose
+loads are start cells. The two flipped start cells took their row's
+orientation again, and the 20 changed nets were routed without a
+violation or an antenna net. Sign-off run 9 on this database (``make
+eco1-signoff`` at commit 89870c6) had passed lock, design, size, bench,
+structure, placement, antenna, crossings, equiv, coverage, parasitics,
+electrical, corners, frozen, macros, sdc, gatesim (22 of 22) and power
+when this record was written, and failed only ``grid``, on its pending
+row: the two cells' supply pins reach the rails again, so the row was
+removed. Its slack, DRC, LVS, IR and later checks had not ended.
+
+6 Cause and Next Fix
+====================
+
+The cones of the row registers copy the whole write enable of the
+soft-symbol unit, which reads the valid and open bits of the decoder's
+four descriptors. Those bits drive the scheduler's rank logic, one of the
+release's tight paths, and the copies put long wires on them to cells in
+the middle of the die. The repair then buffered the original loads on
+estimated wires. A patch that ends the cones at the write enable net that
+release 1.0 already has, instead of copying its logic, adds no load to
+the descriptor bits. This needs the cone extraction to match that net
+between the two netlists, which it does not do by name, and it was not
+tried in this run.
