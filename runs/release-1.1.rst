@@ -181,13 +181,48 @@ driver, and then sizes only the patch's cells. It shielded 5 nets and left
 of the worst path are the repair's own buffers on ``desc_valid[4]``, whose
 loads are start cells. The two flipped start cells took their row's
 orientation again, and the 20 changed nets were routed without a
-violation or an antenna net. Sign-off run 9 on this database (``make
-eco1-signoff`` at commit 89870c6) had passed lock, design, size, bench,
-structure, placement, antenna, crossings, equiv, coverage, parasitics,
-electrical, corners, frozen, macros, sdc, gatesim (22 of 22) and power
-when this record was written, and failed only ``grid``, on its pending
-row: the two cells' supply pins reach the rails again, so the row was
-removed. Its slack, DRC, LVS, IR and later checks had not ended.
+violation or an antenna net.
+
+Sign-off run 9 on this database (``make eco1-signoff`` at commit 89870c6,
+output ``build/signoff/tdec_eco1``) ends as follows.
+
+::
+
+    SIGNOFF FAIL tdec_eco1 (not signed off): 28 passed; failed: grid; open: slack
+    FAIL  grid  fail pending/*: nothing fails under the pending row tdec_eco1:grid: remove the row
+    OPEN  slack setup/func/slow_1p08V_125C: -0.31662 ns, desc_valid[5]$_DFFE_PN0P_/Q to
+          g_decoder[1].u_dec_core.u_scheduler.rank_q[22]$_DFFE_PP_/D; 7 of 26883 endpoints miss
+
+The grid row was removed. The figures against release 1.0's sign-off run
+8 are given in the following table.
+
+======================================  ===================  ===================
+Figure                                  Release 1.0, run 8   Release 1.1, run 9
+======================================  ===================  ===================
+Setup, slow corner, func (ns)           +0.194               -0.317
+Setup, shift, slow corner (ns)          +4.332               +4.013
+Setup, typical / fast (ns)              +1.838 / +2.500      +1.843 / +2.499
+Hold, slow / typical / fast (ns)        +0.193 / +0.110 /    +0.193 / +0.110 /
+                                        +0.062               +0.062
+Placed cells                            94,663               95,494
+Utilization                             53.2 %               53.3 %
+Power (mW, estimate)                    162.07               162.69
+Static drop, worse rail                 1.25 % (15.00 mV)    1.25 % (15.04 mV)
+Wire length (m)                         6.44                 6.52
+DRC, LVS, routing, antenna              pass                 pass
+======================================  ===================  ===================
+
+The frozen check passed: no start cell moved, the 146 removed cells are
+the excepted ones, and the pins, pin order and outline are release 1.0's.
+The ECO's goals passed: 959 cells added (at most 1,000), 146 removed (at
+most 146), 0 moved, 17 resized, 1,945 nets rerouted (at most 2,000).
+``gatesim`` passed 22 of 22, the ``weight`` run on the ECO's netlist among
+them, and ``equiv`` and ``rtl`` passed. Of the own checks, ``check-scan``
+passed (8 chains, 12,890 scan cells, 3,480 shift cycles) and ``check-em``
+read 26 pieces over 60 % of the DC limit on Metal1, as for release 1.0
+(the ``tool:`` row). The kit's extra DRC rules, the stricter antenna deck
+and the other own checks had not ended when this record was written, and
+the release run and the views of release 1.1 were not made.
 
 6 Cause and Next Fix
 ====================
