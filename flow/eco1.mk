@@ -48,11 +48,11 @@ ECO_LIBERTY = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 $(ECO_BUILD)/stamps/cones: eco1-synth FORCE
 	$(call stamp,$(ECO_BUILD)/1_synth_named.v $(ECO_BUILD)/register_names.txt $(BUILD)/1_synth_named.v \
-	  eco/registers.txt scripts/eco_cones.py,ECO_LIBERTY)
+	  $(BUILD)/10_final.v eco/registers.txt scripts/eco_cones.py,ECO_LIBERTY)
 
 $(ECO_BUILD)/cones.tsv: $(ECO_BUILD)/stamps/cones
 	$(PYTHON) scripts/eco_cones.py $(ECO_BUILD)/1_synth_named.v $(BUILD)/1_synth_named.v \
-	  --registers eco/registers.txt --names $(ECO_BUILD)/register_names.txt \
+	  --registers eco/registers.txt --names $(ECO_BUILD)/register_names.txt --final $(BUILD)/10_final.v \
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --out $@
 
 ECO_STAGE_ENV = BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/cones.tsv
@@ -201,6 +201,7 @@ eco1-cones-case:
 	@mkdir -p $(CHECKS)
 	if $(PYTHON) scripts/eco_cones.py tests/cases/eco_cones/patched.v tests/cases/eco_cones/start.v \
 	    --registers tests/cases/eco_cones/registers.txt --names tests/cases/eco_cones/names.txt \
+	    --final tests/cases/eco_cones/start.v \
 	    --liberty $(CELL_SLOW_LIB) --out $(CHECKS)/eco_cones_case.tsv > $(CHECKS)/eco_cones_case.log 2>&1; then \
 	  cat $(CHECKS)/eco_cones_case.log; echo "eco_cones.py passed an unlisted new register"; exit 1; \
 	fi

@@ -83,10 +83,25 @@ proc is_diode {inst} {
   return [string match sg13g2_antennanp* [[$inst getMaster] getName]]
 }
 
+# A released gate whose output a new cone reads stays, even where the old
+# cones were its only loads
+set reused {}
+dict for {name entries} $inputs {
+  foreach entry $entries {
+    lassign [lindex $entry 1] kind source
+    if {$kind eq "start"} {
+      dict set reused $source 1
+    }
+  }
+}
+
 proc is_removable {inst} {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_*df* $name] || [string match sg13g2_*lgcp* $name]} {
+    return 0
+  }
+  if {[dict exists $::reused [plain_name $inst]]} {
     return 0
   }
   return 1

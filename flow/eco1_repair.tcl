@@ -66,7 +66,8 @@ remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [plain_name $inst]]} {
-    dict set kept $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set kept $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+      [$inst getOrient]]
   }
 }
 set before {}
@@ -96,7 +97,8 @@ puts "ECO repair round $round: [dict size $resized] start cells resized"
 
 # New cells and resized start cells are legalized with the other start
 # cells locked. A resized start cell that would have to move takes its old
-# size back, and the new cells are legalized again around it.
+# size back in its old place and orientation, and the new cells are
+# legalized again around it.
 proc legalize {movable} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -116,9 +118,10 @@ foreach inst [$block getInsts] {
 legalize $movable
 set restored 0
 dict for {inst flag} $resized {
-  lassign [dict get $kept $inst] master location status
-  if {[$inst getLocation] ne $location} {
+  lassign [dict get $kept $inst] master location status orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
     $inst setLocation {*}$location
     dict unset movable $inst
     incr restored
@@ -130,8 +133,8 @@ if {$restored > 0} {
 }
 dict for {inst entry} $kept {
   $inst setPlacementStatus [lindex $entry 2]
-  if {[$inst getLocation] ne [lindex $entry 1]} {
-    error "ECO repair: start cell [plain_name $inst] moved"
+  if {[$inst getLocation] ne [lindex $entry 1] || [$inst getOrient] ne [lindex $entry 3]} {
+    error "ECO repair: start cell [plain_name $inst] moved or turned"
   }
 }
 

@@ -13,6 +13,8 @@ parser.add_argument("start", help="synthesized netlist of the released RTL, with
 parser.add_argument("--registers", required=True, help="changed register patterns, one per line")
 parser.add_argument("--names", required=True, help="RTL and final name of each renamed register")
 parser.add_argument("--liberty", action="append", required=True, help="Liberty files of every cell and macro")
+parser.add_argument("--final", required=True,
+                    help="final netlist of the released database, whose instances a cone may read")
 parser.add_argument("--out", required=True, help="written: cells, connections and clocks of the cones")
 args = parser.parse_args()
 
@@ -208,9 +210,98 @@ def source_of(net):
     return net
 
 
+# ----------------------------------------------------------------------------
+# Gates that the released netlist already has
+# ----------------------------------------------------------------------------
+
+# A gate of the patched netlist whose cell and input signals equal those of
+# a gate of the released netlist computes the same signal, so a cone ends
+# at that gate's output in the database instead of copying it. Signals are
+# compared from the registers, macros and ports forward, and the released
+# gate must still be in the final netlist (physical repair only adds
+# buffers, resizes and swaps equal pins, so a gate keeps its function).
+final_instance = re.compile(rf"^\s*(\w+)\s+({name_pattern})\s+\(")
+final_instances = set()
+for line in open(args.final):
+    match = final_instance.match(line)
+    if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+        final_instances.add(plain(match.group(2)))
+if len(final_instances) < len(start_cells) // 2:
+    sys.exit(f"FAIL: read only {len(final_instances)} instances from {args.final}")
+
+start_drivers = {}
+for name, entry in start_cells.items():
+    if entry["master"] not in outputs:
+        sys.exit(f"FAIL: no Liberty cell {entry['master']}")
+    for pin, net in entry["pins"].items():
+        if re.sub(r"\[\d+\]$", "", pin) in outputs[entry["master"]]:
+            start_drivers[net] = (name, pin)
+
+
+def start_source(net):
+    while net in start_drivers and start_cells[start_drivers[net][0]]["master"].startswith("sg13g2_buf_"):
+        net = start_cells[start_drivers[net][0]]["pins"]["A"]
+    return net
+
+
+def input_pins(entry):
+    return sorted((pin, net) for pin, net in entry["pins"].items()
+                  if re.sub(r"\[\d+\]$", "", pin) not in outputs[entry["master"]])
+
+
+start_gates = {}
+for name, entry in start_cells.items():
+    master = entry["master"]
+    if master.startswith(("sg13g2_dfrbp", "sg13g2_buf_", "RM_")) or name not in final_instances:
+        continue
+    key = (master, tuple((pin, start_source(net)) for pin, net in input_pins(entry)))
+    start_gates.setdefault(key, name)
+
+equal = {}
+
+
+def start_signal(net):
+    """The released netlist's net that carries the same signal, or None"""
+    net = source_of(net)
+    if net in equal:
+        return equal[net]
+    equal[net] = None
+    if net in ports or is_shared(net):
+        equal[net] = net
+    elif net in drivers:
+        name, pin = drivers[net]
+        master = cells[name]["master"]
+        if master.startswith("sg13g2_dfrbp"):
+            if name in start_name:
+                equal[net] = start_source(start_cells[start_name[name]]["pins"][pin])
+        elif master.startswith("RM_"):
+            if name in start_cells:
+                equal[net] = start_source(start_cells[name]["pins"][pin])
+        else:
+            signals = []
+            for input_pin, input_net in input_pins(cells[name]):
+                signal = start_signal(input_net)
+                if signal is None:
+                    return None
+                signals.append((input_pin, signal))
+            gate = start_gates.get((master, tuple(signals)))
+            if gate is not None:
+                equal[net] = start_source(start_cells[gate]["pins"][pin])
+                reused[net] = (gate, pin)
+    return equal[net]
+
+
+reused = {}
+
+
 def trace(net):
     net = source_of(net)
     if net in boundary or net in cone:
+        return
+    if not is_shared(net) and net not in ports and net in drivers \
+            and not is_register(drivers[net][0]) and start_signal(net) is not None and net in reused:
+        gate, pin = reused[net]
+        boundary[net] = f"start {gate} {pin}"
         return
     if is_shared(net) and net not in ports:
         name, pin = drivers[net]
@@ -330,4 +421,5 @@ with open(args.out, "w") as out:
                 out.write(f"input\t{name}\t{pin}\t{net_key(pin_net)}\n")
 
 print(f"eco_cones: {len(changed)} changed registers ({len(new_registers)} new), {len(cone)} cone cells, "
-      f"{len(boundary)} boundary nets")
+      f"{len(boundary)} boundary nets, {sum(1 for key in boundary.values() if key.startswith('start _'))} "
+      f"of them outputs of released gates")
