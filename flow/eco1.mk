@@ -46,7 +46,9 @@ eco1-synth: $(ECO_SRC)/design.json
 
 ECO_LIBERTY = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-$(ECO_BUILD)/stamps/cones: eco1-synth FORCE
+# Release 1.0's named netlist and its final netlist, written with the final
+# database, are built first on a clean checkout
+$(ECO_BUILD)/stamps/cones: eco1-synth $(BUILD)/1_synth_named.v $(ECO_START) FORCE
 	$(call stamp,$(ECO_BUILD)/1_synth_named.v $(ECO_BUILD)/register_names.txt $(BUILD)/1_synth_named.v \
 	  $(BUILD)/10_final.v eco/registers.txt scripts/eco_cones.py,ECO_LIBERTY)
 
