@@ -159,7 +159,9 @@ ECO_CHECK_VARS    = CHECKS=$(ECO_CHECKS) SIGNOFF_CFG=$(ECO_CFG) SIGNOFF_OUT=$(EC
                     XPROP_DESIGN=$(ECO_SRC)/design.json SCAN_NETLIST=$(ECO_BUILD)/12_final.v \
                     EM_DB=$(ECO_BUILD)/12_final.odb TRUNK_DB=$(ECO_BUILD)/12_final.odb \
                     BIST_NETLIST=$(ECO_BUILD)/12_final.v ANTENNA_GDS=$(ECO_BUILD)/12_final.gds \
-                    DENSITY_GDS=$(ECO_BUILD)/12_final.gds
+                    DENSITY_GDS=$(ECO_BUILD)/12_final.gds EM_IR_DIR=$(ECO_OUT)/ir \
+                    EM_POWER=$(ECO_OUT)/power/instances.tsv LATENCY_LOGS=$(ECO_OUT)/bench \
+                    BIST_FAULT_GATESIM=$(ECO_OUT)/gatesim/final
 
 .PHONY: eco1-signoff eco1-checks eco1-check-floorplan
 

@@ -36,8 +36,8 @@ release-1.0  309624e  GDS, sign-off run 8 (PASS),     +0.194      0            +
                       release run
 views-1      309624e  views of release-1.0's final    n/r         n/r          n/r     n/r              n/r  models within 6.62 ps,
                       database                                                                               trial route clean
-release-1.1  6adbf16  ECO on release-1.0, repaired,   -0.440      -2.427       >= 0    n/r              n/r  824 added, 146 removed,
-                      sign-off attempt (FAIL)                                                                0 moved (patch)
+release-1.1  6adbf16  ECO on release-1.0, sign-off   +0.131      0            +0.062  0                0    831 added, 140 removed,
+                      run 10 (PASS)                                                                          0 moved, 53.3 %
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at

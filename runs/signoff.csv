@@ -30,16 +30,16 @@ tdec_eco1,bench_line_lag_cycles,4
 tdec_eco1,bench_resend_start_cycles,51
 tdec_eco1,bench_resend_wait_cycles,9
 tdec_eco1,bench_rule5_waits,0
-tdec_eco1,cell_area_um2,1.59093e+06
+tdec_eco1,cell_area_um2,1.59023e+06
 tdec_eco1,core_area_um2,5.27455e+06
 tdec_eco1,die_area_um2,5.37758e+06
 tdec_eco1,excepted_endpoints,7712
 tdec_eco1,exceptions,19
-tdec_eco1,hold_slack_ns,0.061773
+tdec_eco1,hold_slack_ns,0.061748
 tdec_eco1,max_delays_ns,7.299
 tdec_eco1,period_ns,7.299
-tdec_eco1,power_mw,162.688
-tdec_eco1,setup_slack_ns,-0.316616
+tdec_eco1,power_mw,162.703
+tdec_eco1,setup_slack_ns,0.13133
 tdec_eco1,synth_cells,134438
 tdec_eco1,timed_endpoints,116210
-tdec_eco1,wire_length_um,6.52122e+06
+tdec_eco1,wire_length_um,6.51663e+06
