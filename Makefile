@@ -40,8 +40,8 @@ all: place-timing check-floorplan
 # only when they differ.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 KIT_SETTINGS      = THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_SLOW_LIB MACRO_SLOW_LIBS

@@ -142,8 +142,12 @@ layout-picture: $(BUILD)/10_final.odb
 # path tables and layout picture of the run record. The kit's extra DRC
 # rules run on the final GDS in the background from the start. Every check
 # runs even when one fails, and the target fails if any of them did. The
-# ECO of release 1.1 and its own sign-off follow (flow/eco1.mk).
+# ECO stages of release 1.1 (flow/eco1.mk) start on the final database at
+# the same time, at their pinned thread count, so release 1.0's sign-off
+# runs fewer checks side by side meanwhile; release 1.1's own sign-off
+# follows when both are done.
 SIGNOFF_JOBS   ?= 10
+SIGNOFF_JOBS_BESIDE_ECO ?= 5
 EXTRA_DRC_CFG  ?= signoff/$(DESIGN)-extra-rules.toml
 EXTRA_DRC_OUT  ?= build/signoff-extra/$(DESIGN)
 EXTRA_DRC_JOBS ?= 3
@@ -153,13 +157,15 @@ signoff: $(BUILD)/10_final.gds
 	@mkdir -p $(CHECKS)
 	rc=0; \
 	signoff run $(EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_OUT) > $(CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
-	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || rc=1; \
+	$(MAKE) eco1-gds > $(CHECKS)/eco1_gds.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS_BESIDE_ECO) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) signoff-checks || rc=1; \
 	$(MAKE) -k path-tables layout-picture || rc=1; \
 	wait $$drc || rc=1; \
 	tail -n 4 $(CHECKS)/extra_drc.log; \
 	grep -q '^PASS  drc' $(CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(CHECKS)/extra_drc.log"; rc=1; }; \
 	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff.log || { echo "FAIL: sign-off did not end SIGNOFF PASS"; rc=1; }; \
+	wait $$eco || { tail -n 20 $(CHECKS)/eco1_gds.log; echo "FAIL: the ECO of release 1.1 did not build, see $(CHECKS)/eco1_gds.log"; rc=1; }; \
 	$(MAKE) eco1-signoff || rc=1; \
 	exit $$rc
 
