@@ -128,14 +128,34 @@ $(ECO_BUILD)/11_fix.odb: $(ECO_BUILD)/stamps/11_fix
 	  ECO_OUTPUT=$@ $(OPENROAD) flow/eco1_fix.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_fix.log
 	@test -s $@
 
+# The clock trunk keeps its rule's width. Where the routing rounds left a
+# segment of the clk port net or the trunk narrower than the rule (sign-off
+# run 10: one Metal2 segment of the port net at 0.20 um), both nets are
+# routed again on their own as in release 1.0's trunk stage; where the check
+# passes, the fix stage's database goes on unchanged.
+$(ECO_BUILD)/stamps/11_trunk: $(ECO_BUILD)/11_fix.odb FORCE
+	$(call stamp,$< flow/eco1_trunk.tcl scripts/check_trunk.py $(STAGE_COMMON),$(ROUTE_SETTINGS))
+
+$(ECO_BUILD)/11_trunk.odb: $(ECO_BUILD)/stamps/11_trunk
+	@rm -f $@
+	if $(OPENROAD_PYTHON) scripts/check_trunk.py $(ECO_BUILD)/11_fix.odb > $(ECO_BUILD)/logs/11_trunk_before.log 2>&1; then \
+	  cat $(ECO_BUILD)/logs/11_trunk_before.log; : > $(ECO_BUILD)/reports/nets_trunk.txt; cp $(ECO_BUILD)/11_fix.odb $@; \
+	else \
+	  cat $(ECO_BUILD)/logs/11_trunk_before.log; \
+	  grep -q '^FAIL: clock trunk' $(ECO_BUILD)/logs/11_trunk_before.log || exit 1; \
+	  BUILD=$(ECO_BUILD) TRUNK_INPUT=$(ECO_BUILD)/11_fix.odb TRUNK_OUTPUT=$@ ECO_NETS=$(ECO_BUILD)/reports/nets_trunk.txt \
+	    $(OPENROAD) flow/eco1_trunk.tcl 2>&1 | tee $(ECO_BUILD)/logs/11_trunk.log; \
+	fi
+	@test -s $@
+
 # The patch's registers carry their final names, so none is renamed
-$(ECO_BUILD)/stamps/12_final: $(ECO_BUILD)/11_fix.odb FORCE
+$(ECO_BUILD)/stamps/12_final: $(ECO_BUILD)/11_trunk.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(ECO_BUILD)/stamps/12_gds: $(ECO_BUILD)/12_final.odb FORCE
 	$(call stamp,$(ECO_BUILD)/12_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
 
 $(ECO_BUILD)/12_final.odb: $(ECO_BUILD)/stamps/12_final
-	BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_BUILD)/11_fix.odb FINISH_OUTPUT=$@ REGISTER_NAMES=/dev/null \
+	BUILD=$(ECO_BUILD) FINISH_INPUT=$(ECO_BUILD)/11_trunk.odb FINISH_OUTPUT=$@ REGISTER_NAMES=/dev/null \
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/12_final.log
 
 $(ECO_BUILD)/12_final.gds: $(ECO_BUILD)/stamps/12_gds
