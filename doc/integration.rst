@@ -645,21 +645,53 @@ database and its sign-off run, in ``build/tdec_eco1/views``. Its abstract
 is compared pin by pin, shape by shape, with release 1.0's
 (``scripts/lef_pins_compare.py``) and must equal it, and ``CHANGES.txt``
 in the views folder lists every view as changed or unchanged against
-release 1.0's manifest. The netlist, the GDS, the timing models and the
-SPEF change with the ECO. These views have not been built yet, because
-the sign-off of release 1.1 has not ended (README), so chip integration
-keeps release 1.0's views until then.
+release 1.0's manifest. They were built from the final database of one
+``make signoff`` and its sign-off run 11 of release 1.1 (commit fe532dc,
+README). The 149 pins of the abstract equal release 1.0's; its routing
+obstructions differ where the ECO routed. The models of release 1.1
+agree with flat timing within 10 ps at both corners (worst 6.62 ps), and
+the trial route to its abstract is clean. Chip integration takes the
+views again as given in the following table.
+
+=================================================  =========  ======================================
+View                                               Against    What changed
+                                                   1.0
+=================================================  =========  ======================================
+``tdec.gds``, ``tdec.v``                           changed    the ECO's cells and wires
+``tdec.lef``                                       changed    obstructions only; pins equal
+``tdec_slow.lib``, ``tdec_fast.lib``,              changed    port timing of the new layout
+``tdec_slow_early.lib``, ``tdec_fast_early.lib``
+``tdec_slow.spef``, ``tdec_typ.spef``,             changed    the ECO's nets
+``tdec_fast.spef``
+``tdec_func.sdc``, ``tdec_shift.sdc``,             changed    reference register of the port
+``tdec_capture.sdc``, ``tdec_bist.sdc``                       budgets (below)
+``tdec_ir.rpt``, ``tdec_ir.png``,                  changed    the ECO's power, 162.70 mW
+``tdec_em.rpt``
+``tdec_pins.tsv``                                  unchanged
+=================================================  =========  ======================================
+
+The port budgets of the mode constraints count from the clock at the
+register that sign-off takes as nearest the mean arrival of all
+registers at the slow corner. In release 1.1's layout that register is
+``g_decoder[0].u_dec_core.u_app.backward_relative[43]`` instead of
+release 1.0's ``g_decoder[0].u_dec_core.u_app.group[46]``; the budgets
+themselves are the same.
 
 The requirements allow 2 % of 1.2 V of static drop per rail at 1.25 times
-peak power for block and chip grid together, and the two drops add. The
-block's own drop at that power and the share left to the chip grid up to
-the taps are given in the following table, from sign-off run 8 of release
-1.0. Sign-off run 9 of release 1.1 reads 1.25 % (15.04 mV) on the worse
-rail, which leaves the same share to the chip grid.
+peak power for block and chip grid together, and the two drops add.
+Sign-off run 11 of release 1.1 gives the block's static drop at the
+workload's power, 162.70 mW: 15.04 mV (1.254 %) on VDD and 13.50 mV
+(1.125 %) on VSS. The block's grid is resistive and its loads are
+current sources, so its drop at 1.25 times that power is 1.25 times the
+drop; that product, not a separate solve, gives the block's drop in the
+following table, and the chip grid's share up to the taps is the rest of
+the 2 % (24.0 mV). An earlier form of this table subtracted the drop at
+the workload's power, which left the chip grid 0.75 % on VDD, more than
+it has.
 
-====  ===========  ============  ======================
-Rail  Block drop   Chip share    Chip share (mV)
-====  ===========  ============  ======================
-VDD   1.25 %       0.75 %        9.00
-VSS   1.12 %       0.88 %        10.55
-====  ===========  ============  ======================
+====  ===================  ===================
+Rail  Block drop at 1.25x  Chip grid's share
+====  ===================  ===================
+VDD   1.57 % (18.81 mV)    0.43 % (5.19 mV)
+VSS   1.41 % (16.88 mV)    0.59 % (7.13 mV)
+====  ===================  ===================

@@ -263,7 +263,24 @@ ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views-work VIEW
                 VIEWS_NETLIST=$(ECO_BUILD)/12_final.v VIEWS_GDS=$(ECO_BUILD)/12_final.gds \
                 VIEWS_SIGNOFF=$(ECO_OUT) SIGNOFF_CFG=$(ECO_CFG) ROUTE_TRIAL_WORK=$(ECO_BUILD)/route-trial \
                 VIEWS_TIMING_WORK=$(ECO_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
-                VIEWS_PREVIOUS=$(BUILD)/views/MANIFEST.sha256
+                VIEWS_PREVIOUS=$(BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(ECO_VIEWS_SDC)
+
+# Port budgets count from the clock at the register that sign-off takes as
+# nearest the mean arrival of all registers at the slow corner. In the
+# ECO's layout that register is another one than in release 1.0's (sign-off
+# run 11 of release 1.1), so the ECO's mode constraints are release 1.0's
+# with the ECO's register; views_sdc.tcl still compares each with what
+# sign-off timed.
+ECO_VIEWS_SDC       = $(ECO_BUILD)/sdc-views
+ECO_CORE_REFERENCE  = g_decoder[0].u_dec_core.u_app.backward_relative[43]
+RELEASE_CORE_REFERENCE = g_decoder[0].u_dec_core.u_app.group[46]
+
+$(ECO_VIEWS_SDC)/%.sdc: flow/sdc/views/%.sdc flow/eco1.mk
+	@mkdir -p $(ECO_VIEWS_SDC)
+	grep -qF '{$(RELEASE_CORE_REFERENCE)$$_DFF_P_/CLK}' $< || { echo "FAIL: $< names no $(RELEASE_CORE_REFERENCE)"; exit 1; }
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+	  text = text.replace("{" + sys.argv[2], "{" + sys.argv[3]).replace("final layout of run release-1.0", "final layout of release 1.1"); \
+	  open(sys.argv[4], "w").write(text)' $< '$(RELEASE_CORE_REFERENCE)$$_DFF_P_/CLK}' '$(ECO_CORE_REFERENCE)$$_DFF_P_/CLK}' $@
 
 .PHONY: views
 views: $(ECO_BUILD)/12_final.gds $(BUILD)/views/MANIFEST.sha256

@@ -10,6 +10,7 @@ VIEWS_DEF       = $(BUILD)/10_final.def
 VIEWS_NETLIST   = $(BUILD)/10_final.v
 VIEWS_GDS       = $(BUILD)/10_final.gds
 VIEWS_SIGNOFF  ?= $(SIGNOFF_OUT)
+VIEWS_SDC_DIR  ?= flow/sdc/views
 VIEWS_THREADS  ?= 4
 VIEWS_MODES     = func shift capture bist
 VIEWS_NETS      = VDD VSS
@@ -141,7 +142,7 @@ views-model-tables-case:
 
 # Each mode's file is read alone on the final netlist and must set exactly
 # the constraints that the sign-off run timed at the slow corner
-$(VIEWS)/$(DESIGN)_%.sdc: flow/sdc/views/%.sdc $(VIEWS_NETLIST) flow/views_sdc.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_NETLIST) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
 	VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_MODE_WRITTEN=$(VIEWS_WORK)/written_$*.sdc \
 	  $(STA) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/views_sdc_$*.log

@@ -36,8 +36,8 @@ release-1.0  309624e  GDS, sign-off run 8 (PASS),     +0.194      0            +
                       release run
 views-1      309624e  views of release-1.0's final    n/r         n/r          n/r     n/r              n/r  models within 6.62 ps,
                       database                                                                               trial route clean
-release-1.1  6adbf16  ECO on release-1.0, sign-off   +0.131      0            +0.062  0                0    831 added, 140 removed,
-                      run 10 (PASS)                                                                          0 moved, 53.3 %
+release-1.1  6adbf16  ECO on release-1.0, sign-off    +0.131      0            +0.062  0                0    831 added, 140 removed,
+                      run 11 and release run (PASS)                                                          0 moved, 53.3 %
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -47,5 +47,6 @@ only the supply taps of a copy of route-7's final database and are given in
 section 8 of route-7's record. Run views-1 made the abstract and the timing models again from
 release-1.0's final database and checked them with a trial route and flat timing. Run
 release-1.1 is the ECO of release 1.1 on release-1.0's final database, with the RTL of the
-patch in eco/ at 6adbf16; its figures are those of the sign-off attempt on the repaired
-database, whose hold items passed, and which stopped before DRC.
+patch in eco/ at 6adbf16; its figures are those of sign-off run 11, made by one make signoff
+from an empty build folder with the ECO's trunk stage (commit fe532dc), whose release run at
+that commit also passes.

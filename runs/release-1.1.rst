@@ -1,6 +1,6 @@
-==========================================================
-Run release-1.1: Extrinsic Weight ECO, Sign-off Run 9
-==========================================================
+==============================================================
+Run release-1.1: Extrinsic Weight ECO, Sign-off Runs 9 to 11
+==============================================================
 
 This run built release 1.1 as a functional ECO on the final database of
 run release-1.0 (``build/tdec/10_final.odb``, commit d65eec4), at eight
@@ -35,15 +35,15 @@ differences are ABC's choices elsewhere, not the patch. The ECO copies only
 the fan-in cones of the changed registers, which are given in the
 following table (``eco/registers.txt``).
 
-============================================  =====  ==========================================
-Registers                                     Bits   Change
-============================================  =====  ==========================================
-``u_cfg_registers.channel_weight``            8      new: weight register, address 3
-``u_iw_writer.desc_weight``                   16     new: code of each of the eight descriptors
-``g_decoder[d].u_dec_core.u_ss.weight``       2 x 2  new: code in each soft-symbol unit's job tag
-``g_decoder[d].u_dec_core.u_ss.assembly``     12 x 2 changed: bits 11:0 take the weighted values
-``g_decoder[d].u_dec_core.u_ss.write_data``   12 x 2 changed: bits 11:0 of the row written
-============================================  =====  ==========================================
+============================================  ======  ==========================================
+Registers                                     Bits    Change
+============================================  ======  ==========================================
+``u_cfg_registers.channel_weight``            8       new: weight register, address 3
+``u_iw_writer.desc_weight``                   16      new: code of each of the eight descriptors
+``g_decoder[d].u_dec_core.u_ss.weight``       2 x 2   new: code in each soft-symbol unit's job tag
+``g_decoder[d].u_dec_core.u_ss.assembly``     12 x 2  changed: bits 11:0 take the weighted values
+``g_decoder[d].u_dec_core.u_ss.write_data``   12 x 2  changed: bits 11:0 of the row written
+============================================  ======  ==========================================
 
 The slow-corner paths into these registers, with ideal clocks and no
 wires (``make eco1-synth-timing``), have at least 1.59 ns of slack, at
@@ -282,7 +282,7 @@ Utilization                             53.2 %               53.3 %
 Power (mW, estimate)                    162.07               162.70
 Static drop, worse rail                 1.25 % (15.00 mV)    1.25 % (15.04 mV)
 Wire length (m)                         6.44                 6.52
-Cells added / removed / resized / moved n/a                  831 / 140 / 17 / 0
+Cells added/removed/resized/moved       n/a                  831 / 140 / 17 / 0
 Nets rerouted                           n/a                  1,777
 ======================================  ===================  ===================
 
@@ -305,3 +305,139 @@ sign-off run 10's files. The trunk check fails: the ``clk`` port net has
 one Metal2 segment 0.20 um wide against the 0.40 um limit. Its cause was
 not found in this run; it is open. The ten worst path tables, the release
 run and the views of release 1.1 were not made.
+
+8 Trunk Stage, Sign-off Run 11 and Release Run
+==============================================
+
+The ECO's stage databases of this run were read with
+``scripts/check_trunk.py``. Release 1.0's final database passes; after the
+patch stage, the ``clk`` port net has two Metal2 segments at 0.20 um, and
+after the first repair round one, which stays to the fix stage. The port
+net was not among the patch's changed nets, whose wires the script
+destroys (``build/tdec_eco1/reports/nets_patch.txt``), so the part was
+routed again by the detailed router itself around the new cells' wires,
+at the layer's default width instead of the net's rule. This is inferred
+from the stage databases; the router's log was not traced to the step
+that did it. A new stage, ``11_trunk`` (``flow/eco1.mk``,
+``flow/eco1_trunk.tcl``), runs the trunk check on the fix stage's
+database; where it fails, the port net and the trunk lose their wires and
+are routed again on their own under their rule, as release 1.0's trunk
+stage does, and where it passes the database goes on unchanged. Tried
+first on release 1.0's routed database (0 DRC violations, the check
+passes), it then ran in this run: 2 nets routed again, 0 DRC violations,
+0 antenna violations, 1 min 14 s of detailed routing, and the check on
+its output reads 0.400 um on every segment of both nets, on Metal3 to
+Metal5.
+
+The whole chain was run by one ``make signoff`` from an empty build
+folder on a new machine. It started at commit 3494ac9, which builds the
+ECO beside release 1.0's sign-off; commit fe532dc, which adds the trunk
+stage and changes no file of release 1.0, landed at 17:35, before the ECO
+stages began at 18:08. The times: release 1.0 to GDS 1 h 16 min; release
+1.0's sign-off (SIGNOFF PASS, 29 checks, setup +0.194 ns, hold +0.062 ns,
+162.07 mW, the figures of sign-off run 8) and its own checks beside the
+ECO stages (1 h 3 min); release 1.1's sign-off run 11 (``signoff run
+signoff/tdec_eco1.toml --record``, output ``build/signoff/tdec_eco1``,
+16 min) and its own checks; 3 h 6 min in all. The ECO's tool lines are
+those of run 10 (section 7), with the new stage's:
+
+::
+
+    FAIL: clk                  Metal2        1 segments, narrowest 0.200 um, limit 0.400 um
+    ECO trunk: clk routed again under rule clock_trunk
+    ECO trunk: clock_trunk33018 routed again under rule clock_trunk
+    [INFO DRT-0199]   Number of violations = 0.
+    PASS: clock trunk, 0 failures
+
+Sign-off run 11 and the release run at commit fe532dc (``signoff run
+signoff/tdec_eco1.toml --release``, output
+``build/signoff/tdec_eco1-release``) end as follows.
+
+::
+
+    SIGNOFF PASS tdec_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tdec_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal run 10's except setup in shift at the slow corner,
++4.028 ns against +4.431 ns, where the rerouted port net changes the
+clock's arrival; ``runs/signoff.csv`` was written again with the same
+recorded figures. Worst slack per mode and corner:
+
+======================  ============  ============  ============
+Mode, setup / hold      Slow (ns)     Typical (ns)  Fast (ns)
+======================  ============  ============  ============
+func                    +0.131 /      +1.839 /      +2.499 /
+                        +0.193        +0.110        +0.062
+shift                   +4.028 /      +5.316 /      +6.040 /
+                        +0.193        +0.109        +0.062
+capture                 +0.131 /      +1.839 /      +2.499 /
+                        +0.193        +0.110        +0.062
+bist                    +0.131 /      +1.839 /      +2.499 /
+                        +0.226        +0.122        +0.062
+======================  ============  ============  ============
+
+The ten worst setup paths at the slow corner and hold paths at the fast
+corner of sign-off run 11, written by ``scripts/path_table.py`` (``make
+path-tables PATHS_SIGNOFF=build/signoff/tdec_eco1
+BUILD=build/tdec_eco1``); Net is the share of the path's delay in
+wires:
+
+::
+
+       Slack  Levels     Net     Data  Start -> End
+       0.131      16    0.1%    6.145  g_decoder[0].u_dec_core.phase$_DFFE_PN0P_ -> g_decoder[0].u_dec_core.u_app.backward_relative[14]$_DFF_P_
+       0.151      10    0.0%    6.463  config_value[8]$_DFFE_PP_ -> u_iw_writer.g_buffer[1].u_queue.entry_row[32]$_DFFE_PP_
+       0.158      10    0.0%    6.463  config_value[8]$_DFFE_PP_ -> u_iw_writer.g_buffer[1].u_queue.entry_row[80]$_DFFE_PP_
+       0.160      10    0.0%    6.462  config_value[8]$_DFFE_PP_ -> u_iw_writer.g_buffer[0].u_queue.entry_row[80]$_DFFE_PP_
+       0.163      10    0.0%    6.460  config_value[8]$_DFFE_PP_ -> u_iw_writer.g_buffer[0].u_queue.entry_row[32]$_DFFE_PP_
+       0.179      20    0.6%    6.399  g_decoder[1].u_dec_core.phase$_DFFE_PN0P_ -> g_decoder[1].u_dec_core.g_ring[1].u_branch.scaled[1]$_SDFF_PN0_
+       0.180      10    0.0%    6.334  frame_slot[0]$_DFF_PN0_ -> g_decoder[1].u_dec_core.u_scheduler.finished[3]$_DFFE_PN0P_
+       0.188      13    0.0%    6.276  g_decoder[1].u_dec_core.u_forward_branch.index[0]$_SDFF_PP0_ -> g_decoder[1].u_dec_core.u_forward_branch.cost2[0]$_SDFF_PP0_
+       0.189      15    0.1%    7.214  u_iw_writer.g_buffer[4].u_queue.head$_DFFE_PN0P_ -> g_buffer[4].u_sram.u_macro
+       0.192      18    0.0%    6.344  desc_valid[0]$_DFFE_PN0P_ -> g_decoder[0].u_dec_core.u_scheduler.rank_q[22]$_DFFE_PP_
+
+::
+
+       Slack  Levels     Net     Data  Start -> End
+       0.062       3    0.8%    0.341  u_iw_writer.g_buffer[4].u_queue.entry_row[29]$_DFFE_PP_ -> g_buffer[4].u_sram.u_macro
+       0.062       0    0.2%    0.105  u_tap_controller.u_error_sync.first_stage[7]$_DFF_PN0_ -> u_tap_controller.error_sync[7]$_DFF_PN0_
+       0.063       1    0.1%    0.152  tms -> u_tap_controller.state[8]$_DFF_PN0_
+       0.064       2    0.1%    0.153  u_tap_controller.state[9]$_DFF_PN0_ -> u_tap_controller.state[5]$_DFF_PN0_
+       0.065       3    0.7%    0.337  u_iw_writer.g_buffer[4].u_queue.entry_row[35]$_DFFE_PP_ -> g_buffer[4].u_sram.u_macro
+       0.068       3    0.7%    0.405  u_iw_writer.g_buffer[4].u_queue.entry_row[8]$_DFFE_PP_ -> g_buffer[4].u_sram.u_macro
+       0.069       3    0.5%    0.292  u_iw_writer.g_buffer[0].u_queue.entry_row[31]$_DFFE_PP_ -> g_buffer[0].u_sram.u_macro
+       0.071       2    0.2%    0.233  u_iw_writer.g_buffer[0].u_queue.entry_row[43]$_DFFE_PP_ -> g_buffer[0].u_sram.u_macro
+       0.071       2    0.3%    0.295  u_iw_writer.g_buffer[0].u_queue.entry_row[94]$_DFFE_PP_ -> g_buffer[0].u_sram.u_macro
+       0.071       3    0.5%    0.364  u_iw_writer.g_buffer[4].u_queue.entry_row[86]$_DFFE_PP_ -> g_buffer[4].u_sram.u_macro
+
+The own checks on the ECO's database and run 11's files pass: trunk
+(0.400 um on every segment), scan (8 chains of 1,612, 1,612 and six of
+1,611 cells, 12,890 scan cells, 3,480 shift cycles), BIST and TAP (12
+results), the BIST fault run and the row checker's bench on the final
+netlist from four starts each, four-state reset (1,500 cycles, 0 unknown
+control samples), latencies (336.5 positions, 18,656 + 828 cycles), the
+floorplan and tap check, the proofs of mutants 103 and 105 on the patched
+copy, the stricter antenna deck (10 gate shapes over 200, 0 over 220,
+worst 210.26) and the kit's extra DRC rules on the final GDS (2,748 s).
+``check-em`` reads 27 pieces over 60 % of the DC limit on Metal1, worst
+91.2 % at (2484.0, 60.2) um, the pin joints of release 1.0, and the
+stand-in passes at 1.25 times 162.70 mW, so the ``current_density`` row
+keeps its ``tool:`` reason; it is the only failing part of ``make
+signoff`` for both releases. The metal density report has no verdict.
+
+``make views`` then built release 1.1's views from the ECO's database and
+run 11. The abstract's 149 pins equal release 1.0's shape for shape
+(``scripts/lef_pins_compare.py``); its obstructions differ where the ECO
+routed. The models agree with flat timing within 10 ps at both corners
+(worst 6.62 ps), and the trial route to the abstract is clean. The
+reference register of the port budgets, which sign-off takes as nearest
+the registers' mean clock arrival at the slow corner, is
+``g_decoder[0].u_dec_core.u_app.backward_relative[43]`` in the ECO's
+layout instead of ``group[46]``, so the first ``make views`` failed its
+constraints check on all four modes (280 statements missing and 280
+more); the ECO's mode constraints are now release 1.0's with that
+register (``flow/eco1.mk``), and each passes the check. 17 of the 18
+views changed against release 1.0's manifest; the pin table did not.
+
+.. image:: release-1.1-layout.png
+
