@@ -538,6 +538,17 @@ with what each has been run on so far.
      - Failed on the abstract of release 1.0 (open edge band, a
        ``trst_n`` jog inside the outline). Passed on that of run
        views-1: 147 of 147 nets, no violation, no TopMetal2 marker
+   * - ``flow/views_sdc.tcl`` (in ``make views``)
+     - Each delivered mode constraint file reads on the final netlist
+       without a warning and sets exactly the constraints that sign-off
+       timed at the slow corner
+     - A misspelt port and a missing output delay
+       (``tests/cases/views_sdc_unmatched.sdc``)
+     - Failed on release 1.1's first views in all four modes (280
+       statements missing and 280 more: release 1.0's budget reference
+       register, where sign-off took another in the ECO's layout). Passed
+       on release 1.0's views and, with the ECO's register, on release
+       1.1's (sign-off run 11)
 
 Note that ``check-xprop`` could not run before commit 309624e. Icarus 13
 stopped on a part-select of the packer lane, which that commit rewrote.

@@ -358,6 +358,10 @@ signoff/tdec_eco1.toml --release``, output
     SIGNOFF PASS tdec_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS tdec_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+The release run was repeated at commit 96cc45c, which adds the ECO's
+views constraints below and the documents (output
+``build/signoff/tdec_eco1-release2``), and ends with the same line.
+
 Their figures equal run 10's except setup in shift at the slow corner,
 +4.028 ns against +4.431 ns, where the rerouted port net changes the
 clock's arrival; ``runs/signoff.csv`` was written again with the same
