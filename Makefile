@@ -26,7 +26,8 @@ export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
 .PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff signoff-checks \
-        check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-placed-case macro-pins path-tables early ci-flow clean FORCE
+        check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-floorplan-gate-case \
+        check-placed-case macro-pins path-tables early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-timing check-floorplan
@@ -46,7 +47,9 @@ endef
 
 KIT_SETTINGS      = THREADS TECH_LEF CELL_LEF MACRO_LEFS CELL_SLOW_LIB MACRO_SLOW_LIBS
 SYNTH_SETTINGS    = DESIGN CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS \
-                    TIE_HIGH TIE_LOW RTL_FILES RTL_INCLUDE_DIRS CELL_SLOW_LIB MACRO_SLOW_LIBS
+                    TIE_HIGH TIE_LOW RTL_FILES RTL_INCLUDE_DIRS CELL_SLOW_LIB MACRO_SLOW_LIBS \
+                    $(if $(CLOCK_GATING),CLOCK_GATING CLOCK_GATING_KEEP CLOCK_GATING_MIN_SIZE)
+SYNTH_GATING_FILES = $(if $(CLOCK_GATING),scripts/gate_groups.py $(CLOCK_GATING_KEEP))
 FLOORPLAN_SETTINGS = $(KIT_SETTINGS) CORE_UTILIZATION DIE_ASPECT AREA_GROWTH CORE_WIDTH CORE_HEIGHT \
                     UTILIZATION_TOLERANCE CORE_MARGIN SITE \
                     MACRO_COLUMNS MACRO_END_CLEARANCE HALO_PIN_EDGE HALO_OTHER_EDGE \
@@ -60,7 +63,7 @@ SCAN_SETTINGS     = $(KIT_SETTINGS) SCAN_CHAINS
 STAGE_COMMON      = flow/load.tcl $(SDC_FILES)
 
 $(BUILD)/stamps/1_synth: FORCE
-	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT),$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(ABC_SCRIPT) $(SYNTH_GATING_FILES),$(SYNTH_SETTINGS))
 $(BUILD)/stamps/2_floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl $(STAGE_COMMON),$(FLOORPLAN_SETTINGS))
 $(BUILD)/stamps/3_pdn: $(BUILD)/2_floorplan.odb FORCE
@@ -126,13 +129,18 @@ $(BUILD)/reports/place_timing.txt: $(BUILD)/stamps/place_timing
 
 FLOORPLAN_DEF ?= $(BUILD)/6_dplace.def
 
+# Settings of flow/config.mk that a release overrides on the make command
+# line, handed to the check with their values
+FLOORPLAN_SETTINGS_OVERRIDE ?=
+FLOORPLAN_SET = $(foreach name,$(FLOORPLAN_SETTINGS_OVERRIDE),--set $(name)=$($(name)))
+
 check-floorplan: $(BUILD)/6_dplace.odb
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(FLOORPLAN_DEF) --signoff $(SIGNOFF_CFG)
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_SET) --def $(FLOORPLAN_DEF) --signoff $(SIGNOFF_CFG)
 
 # The final layout, whose utilization must also not fall below the target
 check-floorplan-final: $(BUILD)/10_final.odb
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/10_final.def \
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_SET) --def $(BUILD)/10_final.def \
 	  --signoff $(SIGNOFF_CFG) --final 2>&1 | tee $(CHECKS)/floorplan.log
 
 # The check must reject a DEF whose byte-lane pin sits on the north edge
@@ -152,6 +160,17 @@ check-floorplan-taps-case:
 	  cat $(BUILD)/logs/floorplan_taps_case.log; echo "check_floorplan.py passed taps off the die edge"; exit 1; \
 	fi
 	grep 'VSS tap at 744.0 31.3: the straight TopMetal2 path to the south edge crosses VDD' $(BUILD)/logs/floorplan_taps_case.log
+
+# The check must reject a clock gate whose SCE is tied low, as Yosys's
+# clockgate leaves it
+check-floorplan-gate-case:
+	@mkdir -p $(BUILD)/logs
+	if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	    --def tests/cases/floorplan_gate_sce_low.def --only gates > $(BUILD)/logs/floorplan_gate_case.log; then \
+	  cat $(BUILD)/logs/floorplan_gate_case.log; echo "check_floorplan.py passed a clock gate with SCE tied low"; exit 1; \
+	fi
+	grep -F 'g_ring[0].u_branch.cg_gate_0: SCE comes from tie_low_0 (sg13g2_tielo L_LO), not from scan_en' \
+	  $(BUILD)/logs/floorplan_gate_case.log
 
 # The placed-database check must reject a constraint on a port that does
 # not exist
@@ -193,8 +212,8 @@ early: $(EARLY_DB)
 # endpoint, an unmatched constraint, an illegal macro or an unconnected
 # supply. Halos are judged once the placement is legal.
 ci-flow: $(BUILD)/5_scan.odb $(BUILD)/1_synth_named.v check-floorplan-case check-floorplan-taps-case check-placed-case
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --def $(BUILD)/5_scan.def \
-	  --signoff $(SIGNOFF_CFG) --only outline,macros,pins,taps,scan,layers
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_SET) --def $(BUILD)/5_scan.def \
+	  --signoff $(SIGNOFF_CFG) --only outline,macros,pins,taps,scan,gates,layers
 	for mode in func shift capture bist; do \
 	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/5_scan.odb $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/logs/check_placed_$$mode.log; \
 	done
@@ -211,3 +230,4 @@ include flow/views.mk
 include flow/gds_checks.mk
 include flow/mutants.mk
 include flow/eco1.mk
+include flow/gated.mk

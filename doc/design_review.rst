@@ -216,3 +216,86 @@ four cases in the following table.
        exactly the first cycle of ``in_ready``. A BIST run after a nonzero
        code is added, with code 0 and a first-cycle access checked after it.
      - Run ``weight`` on the RTL and on the ECO netlist
+
+4 Release 1.2
+=============
+
+The clock gating of release 1.2 (Procyon-TDEC Specification, section 3.8)
+was reviewed once before design work, in the same way. The reading found
+the five cases in the following table. Case G2 does not hold for the
+sign-off checks as they work, and the plan was not changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Yosys's ``clockgate`` connects only a gate's enable, clock and
+       output, and can tie a further pin only low, so each inserted
+       ``sg13g2_slgcp_1`` gets ``SCE`` at 0. In shift, a descriptor group
+       whose enable is low gets no clock edge, and every chain through it
+       is corrupted. A trace of the chains' connections cannot see this.
+     - High
+     - The second step of the synthesis script connects the ``SCE`` of
+       each inserted gate to ``scan_en`` and fails unless it finds the
+       gate of each group once. The floorplan and scan check fails on a
+       clock gate whose ``SCE`` is not ``scan_en``.
+     - ``check-scan`` on the final netlist, and the floorplan and scan
+       check with its failing case of one ``SCE`` tied low
+       (``check-floorplan-gate-case``). Neither has run yet
+   * - G2
+     - With the RTL unchanged, a register-by-register comparison of RTL
+       and netlist meets gates that exist only in the netlist, and the
+       mutants see nothing of the gating, so a wrong gate enable could
+       pass.
+     - High as reported, not a fault
+     - None needed. Sign-off's ``rtl`` and ``equiv`` checks fold a
+       latch-based kit gate into an enable on its registers. A gated
+       register is compared with the RTL's register and its enable, and
+       a wrong enable fails ``rtl``. The first gated netlist goes through
+       both checks before placement to show this.
+     - ``signoff run --only rtl,equiv`` on the first gated netlist, no
+       result recorded yet. ``rtl`` and ``gatesim`` in release 1.2's
+       sign-off, not yet run
+   * - G3
+     - In sign-off run 11 the scheduler's phase bits and the descriptor
+       valid bits launch setup paths of +0.131 and +0.192 ns, and the
+       row queues end the configuration value's paths (+0.151 ns) and
+       launch the worst hold paths into the SRAMs (+0.062 ns). Gating
+       them delays their clock leaves and adds an enable check at a gate
+       clocked earlier, which can take these margins. Leaving the row
+       queues ungated costs about 4.6 mW of the estimated saving.
+     - Medium
+     - The groups on these paths were chosen from sign-off run 11's path
+       tables before the first placement and stay ungated (818
+       registers), each listed with its slack.
+     - Setup at the slow corner and hold at the fast corner of the first
+       gated placement and of release 1.2's sign-off, not yet run
+   * - G4
+     - The new outline moves every strip, macro and pin, so the trunk,
+       the early macro branch and the port registers' clock leaves cannot
+       stay as release 1.0 built them. The macro branch's lead, which
+       gives the row queue to SRAM hold paths their margin, must be set
+       again.
+     - Low
+     - They are built by release 1.0's rules and scripts on release
+       1.2's outline, and the lead is derived again at both corners.
+     - Hold at the fast corner into the macro inputs in release 1.2's
+       sign-off, and ``check-trunk``, not yet run
+   * - G5
+     - ``clockgate`` groups registers by enable net over the flat design,
+       so one window-boundary enable can give one gate registers in both
+       decoders' strips, with a column pair between them. The gate's
+       subtree then takes its enable margin.
+     - Low
+     - Before the pass, the synthesis script gives each group of one
+       unit an enable buffer of its own, so ``clockgate`` makes one gate
+       for each group and no gate spans two units.
+     - The floorplan and scan check's rule that an inserted gate's
+       registers lie in one strip, on the placed gated design, not yet
+       run

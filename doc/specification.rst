@@ -398,6 +398,90 @@ row queue, so ``in_ready`` is a register that falls only when both word
 registers are full. A word's wait is carried with it to the packer, so the
 byte timing of section 2.7 still counts from the sync word's handshake.
 
+3.8 Clock Gating
+----------------
+
+From release 1.2, most registers with an enable take ``clk`` through a
+clock gate instead of keeping their value through a hold multiplexer. The
+function at the ports and at each register is that of release 1.1 in
+all cycles and modes. Each clock gate is the kit's latch-based
+``sg13g2_slgcp_1``, whose pins are connected as given in the following
+table.
+
+======  ======================================================
+Pin     Connection
+======  ======================================================
+CLK     ``clk`` from the clock tree
+GATE    Enable of the gate's registers
+SCE     ``scan_en``, on all clock gates of the block
+GCLK    Clock of the gate's registers
+======  ======================================================
+
+The 14 gates of the ``clock_gate`` wrapper, in the decoders' recursion
+units and the output lanes, stay as in release 1.1. Synthesis inserts one
+more gate for each group of registers on ``clk`` that belong to one unit
+and share one enable, unless the group stays ungated for a reason below.
+An inserted gate drives only its own group, and the registers of a group
+must lie in one strip. It is named ``<prefix>.cg_gate_N`` after the common
+prefix of its registers' names, and its clock net ``<prefix>.cg_clk_N``.
+
+The registers that have an enable after generic synthesis of release 1.2
+fall into the classes given in the following table. With the 14 wrapper
+gates, the 216 inserted gates make 230 ``sg13g2_slgcp_1`` cells in all.
+
+================================================  =========  ==============================================
+Class                                             Registers  Reason
+================================================  =========  ==============================================
+Gated by an inserted gate                         3,049      216 groups of three or more registers
+``tck`` domain                                    41         Not on ``clk``
+Behind a ``clock_gate`` instance                  512        Already gated
+Port registers of ``in_``, ``fb_`` and ``out_``   76         Their clock arrival sets the port budgets
+Groups of one or two registers                    125        The gate would take more power than it saves
+Groups on release 1.1's tight paths               818        A later clock leaf and the gate's enable check
+                                                             would take their slack
+Total                                             4,621
+================================================  =========  ==============================================
+
+The size limit comes from the power report of sign-off run 11 (release
+1.1). A free-running scan register takes 4.64 uW at the median and a
+clock gate up to 5.78 uW. At an enable duty of one half, a group of three
+registers therefore saves more than its gate takes.
+
+The groups on tight paths are given in the following table with the worst
+slack of their paths in sign-off run 11, for setup at the slow corner and
+for hold at the fast corner. The row queues are
+``u_iw_writer.g_buffer[n].u_queue``.
+
+===========================================  ==========================================  ==============
+Registers                                    Paths                                       Slack (ns)
+===========================================  ==========================================  ==============
+Row queue rows ``entry_row``                 End of the configuration value's setup      +0.151 setup,
+                                             paths, start of the hold paths into the     +0.062 hold
+                                             buffer macros
+Row queue head pointer ``head``              Start of a setup path into the buffer       +0.189
+                                             macro
+Scheduler phase bit ``phase``                Start of the setup paths into the           +0.131, +0.179
+                                             a-posteriori unit and the branch metrics
+Descriptor valid bits ``desc_valid``         Start of the setup paths into the           +0.192
+                                             scheduler's rank logic
+Configuration registers ``u_cfg_registers``  Start of the configuration value's setup    +0.151
+                                             paths into the row queues
+===========================================  ==========================================  ==============
+
+In scan shift ``scan_en`` is high. The gates then pass each edge of
+``clk``, and all registers on the eight chains shift whatever their
+enables. In scan capture ``scan_en`` is low, and a gated register captures
+only in a cycle in which its enable is high. It captures the same value
+as release 1.1's register behind its hold multiplexer, as the registers
+behind the wrapper gates already do.
+
+A register with an asynchronous reset is reset whether its gate is open
+or not, because the reset needs no clock edge. With ``test_mode`` high,
+``rst_n`` reaches it directly, as in release 1.1. A synchronous clear is
+folded into the enable before the registers are grouped. A gate is
+therefore enabled in each cycle in which one of its registers is cleared,
+and the clear acts in the same cycle as in release 1.1.
+
 4 Budgets
 =========
 

@@ -1050,3 +1050,58 @@ aside by rule as in release 1.0. The two survivors are mutants 103 and 105
 of section 3.5. Their proofs of section 3.4 were repeated on the patched
 RTL with the mutation patches of ``tests/cases/`` and passed, mutant 103 at
 depth 3 with 1,244 matched bits and mutant 105 at depth 1 with 4,913.
+
+6 Release 1.2
+=============
+
+Release 1.2 keeps the RTL, model and testbench of release 1.1 and adds
+clock gates at synthesis (Procyon-TDEC Specification, section 3.8). Its
+function is verified by release 1.1's main bench and extra benches, which
+are not changed for it. The mutants are drawn from the RTL, which holds
+none of the inserted gates, so the mutant check repeats release 1.1's
+draw and cannot show a fault of the gating. The gating is checked on the
+netlists by the checks given in the following table, against the rules of
+that section. None of them has run on the final database of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it shows
+     - Run on release 1.2
+   * - ``rtl`` and ``equiv`` of ``signoff run``
+     - Both checks fold a latch-based kit gate into an enable on its
+       registers. A gated register is then compared with the RTL's
+       register and its enable, and a wrong gate enable, such as a
+       synchronous clear left out of it, fails ``rtl``.
+     - ``signoff run --only rtl,equiv`` started on the first gated
+       netlist (``build/tdec_gated/1_synth_named.v``), with no result
+       recorded yet. Not run on the final netlist
+   * - ``gatesim`` of ``signoff run``
+     - Every run of the main bench on the synthesized and the final
+       gated netlists, from three random starts and from all ones
+     - Not run
+   * - ``check-scan``
+     - The shift through every chain on the final netlist. A gate whose
+       ``SCE`` is not on ``scan_en`` stops its registers in shift while
+       its enable is low, and every chain through them is corrupted. A
+       trace of the chains' connections does not show this, and a shift
+       simulation does.
+     - Not run
+   * - Floorplan and scan check (``scripts/check_floorplan.py``)
+     - Fails on a clock gate whose ``SCE`` is not ``scan_en`` and on an
+       inserted gate whose registers lie in two strips. Its failing case
+       (``make check-floorplan-gate-case``) ties the ``SCE`` of one gate
+       low.
+     - Not run, and the failing case has not run either
+   * - ``slack`` of ``signoff run``
+     - The enable check of every gate and the paths of the ungated
+       groups on tight paths, in every mode at the slow and fast corners,
+       with the capture mode's timing among them
+     - Not run
+
+Yosys's ``clockgate`` ties the ``SCE`` of each gate that it inserts low,
+and the synthesis script connects it to ``scan_en`` afterwards. The
+benches keep ``scan_en`` low, so a gate that this step missed shows only
+in ``check-scan`` and in the floorplan and scan check.

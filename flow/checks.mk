@@ -26,7 +26,8 @@ checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency 
 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
               check-bist-case check-antenna-strict-case check-mutants-equiv-case \
-              views-model-tables-case check-views-timing-case check-abstract-route-case eco1-cases
+              views-model-tables-case check-views-timing-case check-abstract-route-case eco1-cases \
+              check-floorplan-gate-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset

@@ -421,13 +421,15 @@ set west [concat [bits fb_data 0 22] {fb_valid[0]} {in_ready in_valid} [bits in_
 set clock_index [lsearch $west clk]
 place_edge $west west $::env(PIN_LAYER_WEST_EAST) [expr {$middle_y - $clock_index * $pitch}] $pitch
 
-# East, south to north: byte lanes 0 to 3, with lanes 0 and 1 below mid-height
+# East, south to north: byte lanes 0 to 3, with lanes 0 and 1 below mid-height.
+# The first pin is rounded up to the pitch, so lane 2 cannot round down
+# below the middle.
 set east {}
 for {set lane 0} {$lane < 4} {incr lane} {
   lappend east "out_valid\[$lane\]" "out_first\[$lane\]"
   set east [concat $east [bits out_data [expr {8 * $lane}] [expr {8 * $lane + 7}]]]
 }
-set east_start [expr {$middle_y - [llength $east] / 2 * $pitch}]
+set east_start [expr {$pitch * ceil(($middle_y - [llength $east] / 2 * $pitch) / $pitch)}]
 place_edge $east east $::env(PIN_LAYER_WEST_EAST) $east_start $pitch
 
 # South, west to east around the centre: scan inputs, TAP, scan outputs

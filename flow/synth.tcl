@@ -58,6 +58,43 @@ if {[info exists ::env(SYNTH_REGISTERS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gating (release 1.2 only)
+# ----------------------------------------------------------------------------
+
+# Every group of registers of one unit that shares the core clock and one
+# enable gets a clock gate on the kit cell of the clock_gate wrapper, so its
+# hold multiplexers go. A synchronous clear first joins the enable, so it
+# still acts through the gate. scripts/gate_groups.py sorts the registers,
+# writes the ungated ones to a selection whose enables become multiplexers
+# as before, and gives each group an enable buffer of its own, so that
+# clockgate makes one gate per group and none spans two units. clockgate
+# ties SCE low; the second step connects it to scan_en and names each gate
+# after its group.
+if {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)} {
+  dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFFE_??_} 01 -cell {$_DFF_???_} 01 -cell {$_DFFE_????_} 01 \
+    -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_????_} 01
+  opt_merge
+  write_rtlil [file join $out gating_in.il]
+  exec $::env(PYTHON) scripts/gate_groups.py split [file join $out gating_in.il] [file join $out gating_split.il] \
+    --keep $::env(CLOCK_GATING_KEEP) --min-size $::env(CLOCK_GATING_MIN_SIZE) \
+    --keep-selection [file join $out gating_keep.sel] --groups [file join $out gating_groups.tsv] \
+    --registers [file join $out gating_registers.tsv] >@ stdout
+  design -reset
+  read_rtlil [file join $out gating_split.il]
+  select -read [file join $out gating_keep.sel]
+  dffunmap -ce-only
+  select -clear
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE
+  write_rtlil [file join $out gating_gated.il]
+  exec $::env(PYTHON) scripts/gate_groups.py finish [file join $out gating_gated.il] [file join $out gating_done.il] \
+    --groups [file join $out gating_groups.tsv] >@ stdout
+  design -reset
+  read_rtlil [file join $out gating_done.il]
+  hierarchy -top $::env(DESIGN)
+  opt_clean -purge
+}
+
+# ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
 

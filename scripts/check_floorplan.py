@@ -10,7 +10,7 @@ import sys
 import signoff_config
 from collections import defaultdict
 
-CHECKS = ["outline", "macros", "halos", "pins", "taps", "scan", "layers"]
+CHECKS = ["outline", "macros", "halos", "pins", "taps", "scan", "gates", "layers"]
 
 WEST = re.compile(r"^(clk|rst_n|in_\w+|fb_\w+)(\[\d+\])?$")
 EAST = re.compile(r"^out_\w+\[\d+\]$")
@@ -18,6 +18,9 @@ SOUTH = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in\[\d+\]|s
 FIRST_STAGE = re.compile(r"first_stage|u_reset_sync\.stages\\?\[0\\?\]")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 SCAN_CELL = re.compile(r"^sg13g2_sdf")
+GATE_CELL = "sg13g2_slgcp_1"
+INSERTED_GATE = re.compile(r"(^|\.)cg_gate_\d+$")
+OUTPUT_PIN = re.compile(r"^(Q|Q_N|X|Y|L_HI|L_LO|GCLK|A_DOUT\[\d+\])$")
 
 # DEF orientation of a macro whose pins face each side
 PIN_SIDE_ORIENT = {"east": "W", "west": "E"}
@@ -27,7 +30,7 @@ PIN_SIDE_ORIENT = {"east": "W", "west": "E"}
 # Inputs
 # ----------------------------------------------------------------------------
 
-def read_config(path):
+def read_config(path, overrides=()):
     """Plain NAME = value lines of a make file, with $(NAME) expanded."""
     values = {}
     text = open(path).read().replace("\\\n", " ")
@@ -36,12 +39,38 @@ def read_config(path):
         if match:
             values[match[1]] = " ".join(match[2].split())
 
+    # Command-line settings, as make takes them
+    for setting in overrides:
+        name, equals, value = setting.partition("=")
+        if not equals or name not in values:
+            raise SystemExit(f"--set {setting}: {path} has no setting {name}")
+        values[name] = value
+
     def expand(value):
         for _ in range(10):
             value = re.sub(r"\$\((\w+)\)", lambda m: values.get(m[1], os.environ.get(m[1], "")), value)
         return value
 
     return {name: expand(value) for name, value in values.items()}
+
+
+def read_strip_table(path):
+    """Unit pattern, strips and strip of each unit, as the floorplan uses them."""
+    text = open(path).read()
+    pattern = re.search(r"proc unit_of \{name\} \{\s*if \{\[regexp \{([^{}]+)\} \$name unit\]\}", text)
+    strips = re.search(r"^set strips \{([^{}]*)\}", text, re.M)
+    table = re.search(r"^set strip_units \{((?:[^{}]|\{[^{}]*\})*)\}", text, re.M)
+    if not (pattern and strips and table):
+        raise SystemExit(f"{path} has no unit_of pattern, strips list or strip_units table that this check reads")
+    strips = strips[1].split()
+    strip_of_unit = {}
+    for strip, units in re.findall(r"(\S+)\s*\{([^{}]*)\}", table[1]):
+        for unit in units.split():
+            strip_of_unit[unit] = strip
+    listed = re.findall(r"(\S+)\s*\{", table[1])
+    if listed != strips:
+        raise SystemExit(f"{path}: strip_units lists {listed}, the strips are {strips}")
+    return re.compile(pattern[1]), strips, strip_of_unit
 
 
 def read_lef_sizes(paths):
@@ -246,6 +275,9 @@ def check_outline(design, config, sizes, report, core):
     report.note("outline", f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.4f}, core {width:.2f} x {height:.2f} um")
     if abs(aspect - target) > 0.001 * target:
         report.fail("outline", f"die aspect {aspect:.4f}, the plan is {target}")
+    fixed_width, fixed_height = float(config["CORE_WIDTH"]), float(config["CORE_HEIGHT"])
+    if abs(width - fixed_width) > 0.01 or abs(height - fixed_height) > 0.01:
+        report.fail("outline", f"core {width:.2f} x {height:.2f} um, the settings fix it at {fixed_width} x {fixed_height} um")
     cells = macros = 0.0
     for master, location in design.components.values():
         if master not in sizes:
@@ -521,6 +553,159 @@ def check_scan(design, config, sizes, report, core):
     report.note("scan", f"{len(lengths)} chains of {lengths}")
 
 
+def strip_bands(design, config, sizes, core, strips):
+    """West and east edge of each strip, split in the middle of the columns between them."""
+    by_unit = {}
+    for name, box in macro_boxes(design, sizes).items():
+        unit = re.match(r"(g_\w+\[\d+\])", plain(name))
+        if unit:
+            by_unit[unit[1]] = box
+    columns = [entry.split(",") for entry in config["MACRO_COLUMNS"].split()]
+    if any(south not in by_unit for south, *_ in columns):
+        return None
+
+    # A group of columns back to back ends with one whose pins face east
+    edges = [core[0]]
+    names = [strips[0]]
+    west = None
+    for south, _, side, strip in columns:
+        box = by_unit[south]
+        west = box[0] if west is None else west
+        if side == "east":
+            edges.append((west + box[2]) / 2)
+            names.append(strip)
+            west = None
+    if west is not None:
+        edges.append((west + by_unit[columns[-1][0]][2]) / 2)
+        names.append(strips[-1])
+    edges.append(core[2])
+    if names != strips:
+        return None
+    return list(zip(names, edges, edges[1:]))
+
+
+def check_gates(design, config, sizes, report, core):
+    unit_pattern, strips, strip_of_unit = read_strip_table(config["FLOORPLAN_SCRIPT"])
+
+    def strip_of(name):
+        unit = unit_pattern.match(plain(name))
+        return strip_of_unit.get(unit[1] if unit else "", strips[0])
+
+    def master_of(component):
+        return design.components.get(component, ("", None))[0]
+
+    net_of = {}
+    loads = defaultdict(list)
+    driving = set()
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+            if OUTPUT_PIN.match(pin):
+                driving.add(component)
+            elif component != "PIN":
+                loads[net].append((component, pin))
+
+    # Nets that carry scan_en through buffers
+    scan_net = net_of.get(("PIN", "scan_en"))
+    if scan_net is None:
+        report.fail("gates", "the port scan_en drives no net")
+    scan_nets = {scan_net} if scan_net else set()
+    pending = list(scan_nets)
+    while pending:
+        for component, pin in loads[pending.pop()]:
+            following = net_of.get((component, "X"))
+            if pin == "A" and BUFFER.match(master_of(component)) and following and following not in scan_nets:
+                scan_nets.add(following)
+                pending.append(following)
+
+    def source(net):
+        """What drives a net, traced back through buffers."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = [(component, pin) for component, pin in design.nets.get(net, [])
+                       if component == "PIN" or OUTPUT_PIN.match(pin)]
+            if len(drivers) == 1 and BUFFER.match(master_of(drivers[0][0])) and (drivers[0][0], "A") in net_of:
+                net = net_of[(drivers[0][0], "A")]
+                continue
+            if not drivers:
+                return f"net {plain(net)}, which has no driver"
+            return ", ".join(f"port {pin}" if component == "PIN" else f"{plain(component)} ({master_of(component)} {pin})"
+                             for component, pin in drivers)
+        return f"a loop of buffers through {plain(net)}"
+
+    def clocked(net, seen):
+        """Loads of a gated clock, through the tree's buffers."""
+        found = []
+        for component, pin in loads.get(net, []):
+            # Dummy loads of the tree and antenna diodes drive nothing
+            if pin == "A" and component not in driving:
+                continue
+            following = net_of.get((component, "X"))
+            if pin == "A" and BUFFER.match(master_of(component)) and following:
+                if following not in seen:
+                    seen.add(following)
+                    found += clocked(following, seen)
+            else:
+                found.append((component, pin))
+        return found
+
+    gates = sorted(name for name, (master, _) in design.components.items() if master == GATE_CELL)
+    if not gates:
+        report.fail("gates", f"no {GATE_CELL} in the layout, the plan gates the decoders' recursions and the output lanes")
+    inserted = [gate for gate in gates if INSERTED_GATE.search(plain(gate))]
+    for gate in gates:
+        net = net_of.get((gate, "SCE"))
+        if net is None:
+            report.fail("gates", f"{plain(gate)}: SCE is unconnected, not on scan_en")
+        elif net not in scan_nets:
+            report.fail("gates", f"{plain(gate)}: SCE comes from {source(net)}, not from scan_en")
+
+    # Registers of each inserted gate by strip
+    bands = strip_bands(design, config, sizes, core, strips)
+    registers = 0
+    spread = []
+    for gate in inserted:
+        net = net_of.get((gate, "GCLK"))
+        found = clocked(net, {net}) if net else []
+        if not found:
+            report.fail("gates", f"{plain(gate)} drives no register")
+            continue
+        registers += len(found)
+        for component, pin in found:
+            if pin != "CLK" or master_of(component) == GATE_CELL:
+                report.fail("gates", f"{plain(gate)} drives {master_of(component)} {pin} of {plain(component)}, not a register clock")
+        by_strip = defaultdict(list)
+        for component, _ in found:
+            by_strip[strip_of(component)].append(component)
+        if len(by_strip) > 1:
+            report.fail("gates", f"{plain(gate)} drives registers in strips {', '.join(sorted(by_strip))}, "
+                        f"e.g. " + ", ".join(f"{plain(members[0])} in {strip}" for strip, members in sorted(by_strip.items())))
+        if bands:
+            placed = defaultdict(int)
+            for component, _ in found:
+                master, location = design.components[component]
+                if location and master in sizes:
+                    middle = location[0] + sizes[master][0] / 2
+                    placed[next((name for name, _, east in bands if middle < east), bands[-1][0])] += 1
+            if len(placed) > 1:
+                spread.append((len(found) - max(placed.values()), plain(gate), sorted(placed.items())))
+    report.note("gates", f"{len(gates)} clock gates checked for SCE on scan_en, "
+                f"{len(inserted)} inserted gates over {registers} registers checked for one strip each")
+
+    # Placement gives only a note, since only the decoders are fenced to their strips
+    if not inserted:
+        return
+    if not bands:
+        report.note("gates", "no strip bands found from the macro columns, the placement of gated registers is not judged")
+    elif spread:
+        outside, gate, counts = max(spread)
+        report.note("gates", f"{len(spread)} of {len(inserted)} inserted gates have registers placed in more than one strip band, "
+                    f"most {gate} ({', '.join(f'{strip} {count}' for strip, count in counts)})")
+    else:
+        report.note("gates", f"all {len(inserted)} inserted gates have their registers placed in one strip band")
+
+
 def check_layers(design, config, sizes, report, core):
     if config.get("MAX_ROUTING_LAYER") != "Metal5":
         report.fail("layers", f"signals are routed up to {config.get('MAX_ROUTING_LAYER')}, the plan stops at Metal5")
@@ -545,9 +730,12 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--signoff", help="sign-off configuration whose power sources must be the taps")
     parser.add_argument("--final", action="store_true", help="hold utilization to the target from below as well")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting of the config file that the make command line overrides")
     options = parser.parse_args()
 
-    config = read_config(options.config)
+    config = read_config(options.config, options.set)
+    config["FLOORPLAN_SCRIPT"] = os.path.join(os.path.dirname(options.config), "floorplan.tcl")
     if options.final:
         config["FINAL"] = "1"
     if options.signoff:

@@ -2,7 +2,7 @@
 # tdec-base.toml  Sign-off configuration of the tdec block, without the decks
 # ============================================================================
 
-include = ["signoff/tdec.limits.toml", "signoff/tdec-common.toml"]
+include = ["signoff/tdec.limits.toml", "signoff/tdec-common.toml", "signoff/tdec-power.toml"]
 design = "design.json"
 
 [vars]

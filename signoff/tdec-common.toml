@@ -2,9 +2,9 @@
 # tdec-common.toml  Modes, scan, structure, crossings, power and macros
 # ============================================================================
 
-# Shared by the sign-off configurations of release 1.0 and of the ECO of
-# release 1.1, which differ in their design, files, benches and frozen
-# start.
+# Shared by the sign-off configurations of releases 1.0, 1.1 and 1.2,
+# which differ in their design, files, benches, frozen start and supply
+# taps.
 
 # 92,000 placed cells and 16 macros, flat: every tool gets four times its
 # time-out
@@ -94,22 +94,6 @@ reason = "sticky error flags enter tck through the TAP's sync_2ff"
 scheme = "qualified"
 from = ["bist_fail*"]
 reason = "the fail bits are held while done is high and are captured only under the synchronized done"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# The four TopMetal2 taps of each rail, two on the north and two on the
-# south edge, each fed where the chip wire lands on it, halfway between the
-# die edge and the core. The outer bus's taps stand at a quarter and three
-# quarters of the width, the inner bus's 40 um either side of the middle.
-[power]
-mode = "func"
-sources.VDD = [["TopMetal2", 740.0, 5.67], ["TopMetal2", 2196.0, 5.67],
-               ["TopMetal2", 1428.0, 1827.63], ["TopMetal2", 1508.0, 1827.63]]
-sources.VSS = [["TopMetal2", 1428.0, 5.67], ["TopMetal2", 1508.0, 5.67],
-               ["TopMetal2", 740.0, 1827.63], ["TopMetal2", 2196.0, 1827.63]]
-
 
 # ----------------------------------------------------------------------------
 # Macros
