@@ -407,3 +407,45 @@ The floorplan check and the constraint check each have a case under
 ``tests/cases`` that shows they fail (a byte-lane pin on the north edge, a
 misspelled port), and ``make ci-flow`` runs both. The supply check first
 failed on the unconnected buffers of a real run.
+
+10 Release 1.2 Outline
+======================
+
+Release 1.2 synthesizes release 1.1's RTL with clock gates, and its
+outline is derived by the rule of section 2 from its own netlist. The
+growth allowance is set from its own clock tree: every gated net has a
+tree of its own, and run gated-1's tree stage reached 1,547,834 um2 of
+cells. Release 1.0's growth from the tree stage to the final database
+(29,789 um2) was added, which gives 1.15 over the floorplan's cells. The
+derivation is given in the following table.
+
+=====================================  ================  ==================
+Step                                   Area              Note
+=====================================  ================  ==================
+Synthesized cells, without buffers     1,065,986 um2     59,631 cells
+With scan cells and ties               1,346,292 um2     floorplan stage
+Grown by 15 %                          1,548,236 um2
+Macros                                 1,222,921 um2
+Core at 53 %                           5,228,598 um2
+Die height at 1.6:1, on the row grid   1825.74 um        477 rows
+Die width at 1.6:1, on the site grid   2921.28 um        6,044 sites
+Core at this die                       5,230,893 um2     52.98 % expected
+=====================================  ================  ==================
+
+The die is 5,333,498 um2, 0.8 % under release 1.0's. The macro columns,
+the strip rule, the pin order and edges, the grid and the taps' rule are
+release 1.0's, placed by the same scripts on this outline. The taps of
+the supplies stand at the following positions, and the sign-off
+configuration of release 1.2 feeds each rail there.
+
+======  ================  ==================
+Rail    South edge (x)    North edge (x)
+======  ================  ==================
+VDD     736, 2184 um      1420, 1500 um
+VSS     1420, 1500 um     736, 2184 um
+======  ================  ==================
+
+The east pins start one pitch-rounded position below the middle, rounded
+up, so that lanes 0 and 1 stay south and lanes 2 and 3 north of the
+middle on any outline. On release 1.0's outline this gives the same
+positions as before.

@@ -20,17 +20,34 @@ GATED_CHECKS = build/checks-gated
 GATED_MIN_SIZE = 3
 
 # The outline of release 1.2, derived from its own synthesized area at 53 %
-# and 1.6:1 (Procyon-TDEC Floorplan, section on release 1.2)
-GATED_CORE_WIDTH  = 2894.88
-GATED_CORE_HEIGHT = 1799.28
+# and 1.6:1, with the growth from the floorplan's cells to the final ones
+# that its own clock tree gives (Procyon-TDEC Floorplan, section 10)
+GATED_AREA_GROWTH = 1.15
+GATED_CORE_WIDTH  = 2901.12
+GATED_CORE_HEIGHT = 1803.06
+
+# Every clock net gets a tree of its own, and the root cell serves each
+# tree's upper levels: with 230 gated nets, buf_16 there took 1,481 cells.
+# The leaves drive at most eight clock pins, which buf_4 serves at half of
+# buf_8's internal energy.
+GATED_CLOCK_TREE_ROOT_CELL = sg13g2_buf_8
+GATED_CLOCK_TREE_CELLS     = sg13g2_buf_4 sg13g2_buf_2
+
+# In run gated-2 the top level's overflow stalled between 0.100 and 0.104
+# for 300 iterations while the density penalty grew a thousandfold, and the
+# placement's wire length grew by 37 %. The placer stops at 0.11 instead,
+# which release 1.0 passed on its way down.
+GATED_PLACE_OVERFLOW = 0.11
 
 GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
              CLOCK_GATING=1 CLOCK_GATING_KEEP=flow/gating_keep.tsv CLOCK_GATING_MIN_SIZE=$(GATED_MIN_SIZE) \
-             CORE_WIDTH=$(GATED_CORE_WIDTH) CORE_HEIGHT=$(GATED_CORE_HEIGHT) \
-             FLOORPLAN_SETTINGS_OVERRIDE='CORE_WIDTH CORE_HEIGHT' \
+             AREA_GROWTH=$(GATED_AREA_GROWTH) CORE_WIDTH=$(GATED_CORE_WIDTH) CORE_HEIGHT=$(GATED_CORE_HEIGHT) \
+             CLOCK_TREE_ROOT_CELL=$(GATED_CLOCK_TREE_ROOT_CELL) CLOCK_TREE_CELLS='$(GATED_CLOCK_TREE_CELLS)' \
+             PLACE_OVERFLOW=$(GATED_PLACE_OVERFLOW) \
+             FLOORPLAN_SETTINGS_OVERRIDE='AREA_GROWTH CORE_WIDTH CORE_HEIGHT' \
              SIGNOFF_CFG=$(GATED_CFG) SIGNOFF_OUT=$(GATED_OUT) CHECKS=$(GATED_CHECKS)
 
-.PHONY: gated-synth gated-place gated-gds
+.PHONY: gated-synth gated-place gated-gds gated-early-equiv gated-netlist-db gated-ci-flow
 
 gated-synth: $(ECO_SRC)/design.json
 	$(MAKE) $(GATED_VARS) $(GATED_BUILD)/1_synth_named.v
@@ -40,6 +57,27 @@ gated-place: gated-synth
 
 gated-gds: gated-synth
 	$(MAKE) $(GATED_VARS) $(GATED_BUILD)/10_final.gds
+
+# The gated netlist against the RTL before placement: sign-off's rtl and
+# equiv checks on a database of the named synthesized netlist alone
+GATED_EARLY = $(GATED_BUILD)/early
+
+gated-early-equiv: gated-synth
+	@mkdir -p $(GATED_EARLY)
+	cp $(GATED_BUILD)/1_synth_named.v $(GATED_EARLY)/1_synth_named.v
+	NETLIST_INPUT=$(GATED_EARLY)/1_synth_named.v NETLIST_OUTPUT=$(GATED_EARLY)/1_synth_named.odb \
+	  $(MAKE) -s $(GATED_VARS) gated-netlist-db
+	signoff run $(GATED_CFG) --only rtl,equiv -D build=$(GATED_EARLY) -D layout=1_synth_named \
+	  --out build/signoff/$(GATED_NAME)-early-equiv
+
+gated-netlist-db:
+	$(OPENROAD) flow/netlist_db.tcl
+
+# CI: release 1.2 through global placement and the stitched chains, held to
+# the floorplan, scan and gate rules and to its constraints, and the early
+# sign-off on its placed database
+gated-ci-flow: gated-synth
+	$(MAKE) $(GATED_VARS) ci-flow EARLY_OUT=build/ci-early-gated
 
 # Any other target of the flow on release 1.2: make gated-do-TARGET
 gated-do-%: $(ECO_SRC)/design.json
@@ -74,3 +112,24 @@ gate-activity-case:
 	fi
 	grep 'FAIL: group 17 (g_decoder\[0\].u_dec_core.u_scheduler) has no gate cg_gate_17 in the netlist' \
 	  $(ACTIVITY_OUT)_case/run.log
+
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+
+# The macro branch's lead over the register leaves, and the worst slacks into
+# the macro inputs, at the slow and the fast corner, each in a session of its
+# own, on the final database with sign-off's parasitics:
+# make gated-do-macro-lead
+LEAD_DB ?= $(BUILD)/10_final.odb
+
+.PHONY: macro-lead
+
+macro-lead:
+	@mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || { echo "FAIL: no $$corner SPEF in $(SIGNOFF_OUT)"; exit 1; }; \
+	  LEAD_CORNER=$$corner LEAD_DB=$(LEAD_DB) LEAD_SPEF=$$spef $(OPENROAD) flow/report_macro_lead.tcl \
+	    > $(BUILD)/reports/macro_lead_$$corner.txt 2>&1 || { tail $(BUILD)/reports/macro_lead_$$corner.txt; exit 1; }; \
+	  grep -A20 '^Corner' $(BUILD)/reports/macro_lead_$$corner.txt; \
+	done

@@ -48,7 +48,13 @@ foreach inst [$block getInsts] {
 }
 puts "Macro pins: [llength $stand_ins] inputs stand in at their pins for the placement"
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# A release may stop the placer at a higher overflow, where its density
+# penalty would otherwise keep spreading the cells once overflow stalls
+set overflow_args {}
+if {[info exists ::env(PLACE_OVERFLOW)] && $::env(PLACE_OVERFLOW) ne ""} {
+  set overflow_args [list -overflow $::env(PLACE_OVERFLOW)]
+}
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$overflow_args
 
 foreach entry $stand_ins {
   lassign $entry iterm proxy

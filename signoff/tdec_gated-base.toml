@@ -46,10 +46,10 @@ plusargs = ["+test=workload", "+test=config", "+test=slow_equalizer", "+test=wei
 # side of the middle, each fed halfway between the die edge and the core.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 732.0, 5.67], ["TopMetal2", 2180.0, 5.67],
-               ["TopMetal2", 1416.0, 1816.29], ["TopMetal2", 1496.0, 1816.29]]
-sources.VSS = [["TopMetal2", 1416.0, 5.67], ["TopMetal2", 1496.0, 5.67],
-               ["TopMetal2", 732.0, 1816.29], ["TopMetal2", 2180.0, 1816.29]]
+sources.VDD = [["TopMetal2", 736.0, 5.67], ["TopMetal2", 2184.0, 5.67],
+               ["TopMetal2", 1420.0, 1820.07], ["TopMetal2", 1500.0, 1820.07]]
+sources.VSS = [["TopMetal2", 1420.0, 5.67], ["TopMetal2", 1500.0, 5.67],
+               ["TopMetal2", 736.0, 1820.07], ["TopMetal2", 2184.0, 1820.07]]
 
 # ----------------------------------------------------------------------------
 # Targets of release 1.2

@@ -1,0 +1,204 @@
+==============================================================
+Run release-1.2: Clock Gating, Runs gated-1 to gated-3
+==============================================================
+
+Release 1.2 is release 1.1's RTL (release 1.0's ``rtl/`` with the patches
+in ``eco/``, built by ``make eco1-src``) synthesized with clock gates and
+placed and routed anew on an outline of its own, in
+``build/tdec_gated`` (``flow/gated.mk``), at eight threads. Its sign-off
+configuration is ``signoff/tdec_gated.toml``. The function, the model and
+the testbench are release 1.1's.
+
+1 Enable Groups and the Estimate
+================================
+
+Generic synthesis of release 1.1's RTL leaves 4,621 of its 12,968
+registers with an enable. ``scripts/gate_groups.py`` sorts them by unit
+and enable net and gives each register a class, as given in the
+following table (``build/tdec_gated/gating_registers.tsv`` of the
+release netlist).
+
+==================  =========  ==================================================
+Class               Registers  Reason
+==================  =========  ==================================================
+gated               3,849      232 groups of one unit and one enable
+behind a gate       512        already clocked by one of the 14 hand-instantiated
+                               gates (recursion rings, output lanes)
+small               93         groups below 3 registers
+port                76         input registers of ``in_`` and ``fb_``, output
+                               registers of ``out_`` and ``fb_``, whose clock
+                               arrival sets the port budgets
+tight               50         on release 1.1's tight paths, listed below
+tck                 41         the TAP's test clock domain
+==================  =========  ==================================================
+
+The minimum group size comes from sign-off run 11's instance power at the
+``workload`` run: a free-running scan register takes 4.64 uW at the
+median and an existing gate up to 5.78 uW, so at an enable duty of one
+half three registers pay for their gate.
+
+The groups on release 1.1's tight paths were decided from the path tables
+of sign-off run 11 (run release-1.1, section 8) before the first
+placement, and ``flow/gating_keep.tsv`` lists the ungated ones with
+their reasons. They are given in the following table.
+
+=================================  ====  ==========================  ==========
+Registers                          Bits  Path in run 11              Decision
+=================================  ====  ==========================  ==========
+row queue ``head`` (8 queues)      8     +0.189 ns into an SRAM      ungated
+scheduler ``phase`` (2 decoders)   2     +0.131, +0.179 ns launch    ungated
+``u_iw_writer.desc_valid``         8     +0.192 ns launch            ungated
+``u_cfg_registers``                32    +0.151 ns launch            ungated
+row queue ``entry_row``            768   +0.151 ns end, +0.062 ns    gated,
+(8 queues)                               hold launch                 slack in
+                                                                     section 5
+=================================  ====  ==========================  ==========
+
+The row queues' rows were first left ungated as well (run gated-1). They
+are about 4.6 mW of the saving, so the release gates them and shows their
+slack at placement and sign-off instead.
+
+The enable duty of every gate in the ``workload`` run comes from
+``make gated-do-gate-activity``, which runs release 1.1's bench on the
+gated netlist with a model of ``sg13g2_slgcp_1`` that counts its enabled
+edges (59,680 cycles, BENCH PASS, ``channel_msps`` 10.7627). The
+inserted gates are enabled in 5.4 % of the cycles, weighted by registers,
+and the hand-instantiated ones in 47.6 %. The saving by unit, counted as
+4.64 uW for each gated register's idle cycles less 5.78 uW for each gate,
+is given in the following table.
+
+==============================  =====  =========  =========  =========
+Unit                            Gates  Registers  Mean duty  Saved mW
+==============================  =====  =========  =========  =========
+``g_decoder[0]``                44     637        0.127      2.33
+``g_decoder[1]``                44     637        0.111      2.37
+``u_iw_writer``                 16     319        0.085      1.26
+``u_iw_writer.g_buffer[0..7]``  14     264        0.011 to   1.13
+                                each   each       0.016      each
+``u_op_packer.g_lane[0..3]``    4      36         0.013      0.14
+                                each   each                  each
+Total                           232    3,849      0.054      15.56
+==============================  =====  =========  =========  =========
+
+One gate costs more than it saves: ``u_iw_writer.cg_gate_215`` (4
+registers, duty 0.925). The estimate against sign-off run 11 by group is
+given in the following table. The clock network loses the leaf buffers
+under the gated registers (about 480 at duty 0.054, 13.7 uW each when
+free-running), and the buffer cells change as section 4 describes. The
+combinational share loses the hold multiplexers. The macros do not
+change.
+
+=============  ===============  ==========  ==========
+Group          Run 11 (mW)      Saving      Estimate
+=============  ===============  ==========  ==========
+Clock network  43.67            about 9     about 34.5
+Sequential     70.74            15.6        55.2
+Combinational  22.14            about 1     about 21.1
+Macros         26.15            0           26.15
+Total          162.70                       about 137
+=============  ===============  ==========  ==========
+
+The goals of the release stand in ``signoff/tdec_gated-base.toml`` and
+were set before the first placement: ``power_mw`` at most 140 and
+``die_area_um2`` at most release 1.0's 5,377,582 um2.
+
+2 Gated Synthesis
+=================
+
+Gating is a setting of release 1.2 alone (``CLOCK_GATING`` in
+``flow/gated.mk``), and its files join the synthesis stamp only where it
+is set. ``flow/synth.tcl`` folds each synchronous clear into its enable
+(``dfflegalize`` to ``$_SDFFCE_``), runs ``gate_groups.py split``, unmaps
+the enables of the ungated registers into hold multiplexers as before,
+and runs ``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE``.
+Each gated group has an enable buffer of its own at that point, so
+clockgate gives it a gate of its own and no gate drives two units.
+``gate_groups.py finish`` then connects every inserted gate's ``SCE`` to
+``scan_en`` and names it ``<prefix>.cg_gate_N``. The netlists are
+compared in the following table.
+
+===================================  ============  ============  ==========
+Figure                               Release 1.1   Release 1.2   Change
+===================================  ============  ============  ==========
+Cells                                134,454       120,305       -14,149
+Cells without buffers                65,803        59,631        -6,172
+Area (um2)                           1,743,924     1,639,389     -104,535
+Area without buffers (um2)           1,115,909     1,065,986     -49,923
+Flip-flops                           12,968        12,968        0
+Clock gates                          14            246           +232
+===================================  ============  ============  ==========
+
+The changed ``flow/synth.tcl`` was run again on releases 1.0 and 1.1 in
+scratch folders. Both netlists are identical to the committed stages'
+(``1_synth.v`` 0d8b80d4... and cbbc0439..., ``1_synth_named.v``
+5b69b305... and 41d35a42...), so their later stamps do not change.
+
+Sign-off's ``rtl`` and ``equiv`` checks need a database. ``make
+gated-early-equiv`` writes the named synthesized netlist into one,
+unplaced, and runs ``signoff run signoff/tdec_gated.toml --only
+rtl,equiv`` on it (output ``build/signoff/tdec_gated-early-equiv``).
+On the first gated netlist (run gated-1), with the placed database
+renamed as the finish stage names its registers, both checks passed:
+``rtl`` 6 of 6 items, ``equiv`` 6 of 6. A first try on that database
+without the renaming failed ``rtl`` with 2,078 registers unpaired or
+different, as expected of names that the finish stage had not yet given.
+On the release netlist, on the unplaced database, both pass again before
+its placement: ``rtl`` 6 of 6 items (236 s) and ``equiv`` 6 of 6 (26 s).
+
+3 Outline
+=========
+
+The outline follows release 1.0's rule (Procyon-TDEC Floorplan, section
+10): the floorplan's cell area, grown by the tree and repair, at 53 % of
+the core and 1.6:1 with the same margins. Run gated-1 used release 1.0's
+growth of 1.13 and gave a core of 2894.88 x 1799.28 um. Its clock tree
+grew the cells by more (section 4), so the growth was set again from
+run gated-1's tree and release 1.0's growth from the tree to the final
+database: 1.15 on the release netlist's 1,346,292 um2 gives a core of
+2901.12 x 1803.06 um and a die of 2921.28 x 1825.74 um (5,333,498 um2,
+0.8 % under release 1.0's). The east pins' first position now rounds up to
+the pin pitch, so lane 2 stays north of the middle on this outline. The
+change leaves release 1.0's floorplan database byte-identical.
+
+4 Runs gated-1 and gated-2
+==========================
+
+Run gated-1 placed the first gated netlist (row queues ungated) on the
+first outline. Placement timing was -0.055 ns at the slow corner (11
+endpoints, all in the decoders' datapath), the clock tree left +0.04 ns,
+and global routing -0.11 ns with no overflow. The floorplan check then
+found ``out_valid[2]`` south of the middle (0.42 um, by rounding), and
+the tree had 1,483 ``sg13g2_buf_16`` against release 1.0's 324: every
+gated net gets a tree of its own, and the root cell serves each tree's
+upper levels. The tree stage's area was 2,806,117 um2, 53.9 % of the
+core, so the run was stopped in detailed routing.
+
+Two tree trials on run gated-1's placement are given in the following
+table.
+
+=============================  ==========  ==========  ==========  ==========
+Tree cells                     Area (um2)  Mean clock  Setup       Buffers
+                                           arrival     after tree
+=============================  ==========  ==========  ==========  ==========
+root buf_16, buf_8 (gated-1)   2,806,117   3.149 ns    +0.04 ns    1,483 x 16,
+                                                                   2,049 x 8
+root buf_8, buf_8              2,770,755   3.116 ns    +0.03 ns    3,528 x 8
+root buf_8, buf_4 and buf_2    2,755,695   3.806 ns    -0.02 ns    1,535 x 8,
+                                                                   1,993 x 4
+=============================  ==========  ==========  ==========  ==========
+
+Liberty gives buf_4 half of buf_8's internal energy per edge (0.0197
+against 0.0410 pJ), and a leaf drives at most eight clock pins, so the
+release takes the third row.
+
+Run gated-2 placed the release netlist, with the row queues gated, on the
+second outline. Its global placement did not converge: the top level's
+overflow stalled between 0.100 and 0.104 for 300 iterations while the
+density penalty grew a thousandfold, and the placed wire length rose to
+8.54 mm against 7.13 mm in run gated-1 and 7.01 mm in release 1.0 (tie
+nets alone 343 mm against 146 mm). The tree stage then left -0.87 ns on a
+gate's enable, through a 2.59 ns ``sg13g2_a221oi_1``, and global routing
+-1.33 ns with 728 overflow, so the run was stopped there. Release 1.0's
+placement passed 0.11 on its way down to 0.10 at iteration 513. Release
+1.2 stops the placer at 0.11 (``PLACE_OVERFLOW``, set for release 1.2
+alone).
