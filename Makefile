@@ -25,7 +25,7 @@ SDC_FILES        = $(wildcard flow/sdc/*.sdc)
 export RTL_FILES RTL_INCLUDE_DIRS ABC_SCRIPT SDC_FLOW BUILD
 unexport json_list
 
-.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff signoff-checks \
+.PHONY: all synth floorplan pdn place gplace scan dplace place-timing cts groute route eco final gds layout-picture signoff signoff-releases signoff-checks \
         check-floorplan check-floorplan-final check-floorplan-case check-floorplan-taps-case check-floorplan-gate-case \
         check-placed-case macro-pins path-tables early ci-flow clean FORCE
 .DELETE_ON_ERROR:

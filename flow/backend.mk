@@ -153,7 +153,18 @@ EXTRA_DRC_OUT  ?= build/signoff-extra/$(DESIGN)
 EXTRA_DRC_JOBS ?= 3
 SIGNOFF_CHECKS_JOBS ?= 3
 
-signoff: $(BUILD)/10_final.gds
+# Release 1.2 needs only release 1.1's patched sources, so its flow and
+# sign-off run beside releases 1.0 and 1.1 from the start.
+signoff:
+	@mkdir -p build
+	rc=0; \
+	$(MAKE) gated-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_BESIDE_ECO) > build/signoff-gated.log 2>&1 & gated=$$!; \
+	$(MAKE) signoff-releases || rc=1; \
+	wait $$gated || { tail -n 30 build/signoff-gated.log; echo "FAIL: release 1.2, see build/signoff-gated.log"; rc=1; }; \
+	tail -n 8 build/signoff-gated.log; \
+	exit $$rc
+
+signoff-releases: $(BUILD)/10_final.gds
 	@mkdir -p $(CHECKS)
 	rc=0; \
 	signoff run $(EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_OUT) > $(CHECKS)/extra_drc.log 2>&1 & drc=$$!; \

@@ -133,3 +133,48 @@ macro-lead:
 	    > $(BUILD)/reports/macro_lead_$$corner.txt 2>&1 || { tail $(BUILD)/reports/macro_lead_$$corner.txt; exit 1; }; \
 	  grep -A20 '^Corner' $(BUILD)/reports/macro_lead_$$corner.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+
+# As for releases 1.0 and 1.1: the whole sign-off on the final database,
+# its figures recorded, then the own checks on the same database and run,
+# the path tables, the picture and the macro lead, with the kit's extra DRC
+# rules on its GDS in the background from the start
+GATED_EXTRA_DRC_CFG = signoff/$(GATED_NAME)-extra-rules.toml
+GATED_EXTRA_DRC_OUT = build/signoff-extra/$(GATED_NAME)
+GATED_CHECK_VARS    = $(GATED_VARS) XPROP_DESIGN=$(ECO_SRC)/design.json \
+                      ANTENNA_GDS=$(GATED_BUILD)/10_final.gds DENSITY_GDS=$(GATED_BUILD)/10_final.gds
+
+.PHONY: gated-signoff gated-checks gated-check-rows
+
+gated-signoff: gated-gds
+	@mkdir -p $(GATED_CHECKS)
+	rc=0; \
+	signoff run $(GATED_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(GATED_EXTRA_DRC_OUT) > $(GATED_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	signoff run $(GATED_CFG) --record -j $(SIGNOFF_JOBS) --out $(GATED_OUT) 2>&1 | tee $(GATED_CHECKS)/signoff.log || rc=1; \
+	$(MAKE) -k gated-checks || rc=1; \
+	$(MAKE) -k $(GATED_VARS) path-tables PATHS_SIGNOFF=$(GATED_OUT) layout-picture macro-lead || rc=1; \
+	wait $$drc || rc=1; \
+	tail -n 4 $(GATED_CHECKS)/extra_drc.log; \
+	grep -q '^PASS  drc' $(GATED_CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(GATED_CHECKS)/extra_drc.log"; rc=1; }; \
+	grep -q '^SIGNOFF PASS' $(GATED_CHECKS)/signoff.log || { echo "FAIL: sign-off of release 1.2 did not end SIGNOFF PASS"; rc=1; }; \
+	exit $$rc
+
+# The own checks of release 1.1 on release 1.2's layout, netlist and
+# sign-off run, the floorplan check with release 1.2's outline, and the
+# mutant proofs on the patched copy, whose RTL release 1.2 shares
+gated-checks:
+	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) $(GATED_CHECK_VARS) check-floorplan-final check-xprop check-scan check-em \
+	  check-em-grid check-trunk check-latency check-bist check-bist-fault check-antenna-strict metal-density \
+	  check-mutant-103 check-mutant-105 MUTANT_DESIGN=$(ECO_SRC)/design.json MUTANT_ROOT=$(ECO_SRC) \
+	  MUTANT_PROOFS=$(GATED_CHECKS)/mutants
+	$(MAKE) gated-check-rows
+
+# The row checker's bench on the final netlist, from four starts
+gated-check-rows:
+	@mkdir -p $(GATED_CHECKS)
+	$(PYTHON) scripts/bist_fault_netlist.py $(GATED_OUT)/gatesim/final --out $(GATED_CHECKS)/store_rows \
+	  --file tdec_tb_store.sv --test workload --test config --test slow_equalizer --test weight 2>&1 \
+	  | tee $(GATED_CHECKS)/store_rows.log
