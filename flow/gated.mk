@@ -178,3 +178,26 @@ gated-check-rows:
 	$(PYTHON) scripts/bist_fault_netlist.py $(GATED_OUT)/gatesim/final --out $(GATED_CHECKS)/store_rows \
 	  --file tdec_tb_store.sv --test workload --test config --test slow_equalizer --test weight 2>&1 \
 	  | tee $(GATED_CHECKS)/store_rows.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.2
+# ----------------------------------------------------------------------------
+
+# The same views as releases 1.0 and 1.1, from release 1.2's database and
+# sign-off run, with the list of what changed against release 1.1's. The
+# mode constraints take the budget reference registers that sign-off took
+# for this layout, read from its effective constraints.
+GATED_VIEWS_SDC  = $(GATED_BUILD)/sdc-views
+GATED_EFFECTIVE  = $(GATED_OUT)/timing/func/slow_1p08V_125C/effective.sdc
+GATED_VIEW_VARS  = $(GATED_VARS) VIEWS=$(GATED_BUILD)/views VIEWS_WORK=$(GATED_BUILD)/views-work \
+                   VIEWS_LOGS=$(GATED_BUILD)/logs VIEWS_SIGNOFF=$(GATED_OUT) ROUTE_TRIAL_WORK=$(GATED_BUILD)/route-trial \
+                   VIEWS_TIMING_WORK=$(GATED_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
+                   VIEWS_PREVIOUS=$(ECO_BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(GATED_VIEWS_SDC)
+
+$(GATED_VIEWS_SDC)/%.sdc: flow/sdc/views/%.sdc $(GATED_EFFECTIVE) flow/gated.mk
+	@mkdir -p $(GATED_VIEWS_SDC)
+	$(PYTHON) scripts/views_sdc_reference.py $< --effective $(GATED_EFFECTIVE) --layout "release 1.2" --out $@
+
+.PHONY: gated-views
+gated-views: $(ECO_BUILD)/views/MANIFEST.sha256
+	$(MAKE) $(GATED_VIEW_VARS) block-views
