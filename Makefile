@@ -133,6 +133,7 @@ FLOORPLAN_DEF ?= $(BUILD)/6_dplace.def
 # Settings of flow/config.mk that a release overrides on the make command
 # line, handed to the check with their values
 FLOORPLAN_SETTINGS_OVERRIDE ?=
+FLOORPLAN_REGISTER_NAMES ?=
 FLOORPLAN_SET = $(foreach name,$(FLOORPLAN_SETTINGS_OVERRIDE),--set $(name)=$($(name)))
 
 check-floorplan: $(BUILD)/6_dplace.odb
@@ -142,7 +143,8 @@ check-floorplan: $(BUILD)/6_dplace.odb
 check-floorplan-final: $(BUILD)/10_final.odb
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_SET) --def $(BUILD)/10_final.def \
-	  --signoff $(SIGNOFF_CFG) --final 2>&1 | tee $(CHECKS)/floorplan.log
+	  --signoff $(SIGNOFF_CFG) --final $(if $(FLOORPLAN_REGISTER_NAMES),--register-names $(FLOORPLAN_REGISTER_NAMES)) \
+	  2>&1 | tee $(CHECKS)/floorplan.log
 
 # The check must reject a DEF whose byte-lane pin sits on the north edge
 check-floorplan-case:

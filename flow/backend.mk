@@ -55,7 +55,8 @@ $(BUILD)/stamps/9_trunk: $(BUILD)/9_eco2.odb FORCE
 	$(call stamp,$< flow/reroute_trunk.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/9_fix: $(BUILD)/9_trunk.odb FORCE
 	$(call stamp,$< flow/eco_fix.tcl flow/extract.tcl $(STAGE_COMMON),$(ECO_SETTINGS))
-$(BUILD)/stamps/10_final: $(BUILD)/9_fix.odb $(BUILD)/register_names.txt FORCE
+FINISH_FROM ?= 9_fix
+$(BUILD)/stamps/10_final: $(BUILD)/$(FINISH_FROM).odb $(BUILD)/register_names.txt FORCE
 	$(call stamp,$< $(BUILD)/register_names.txt flow/finish.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS))
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def scripts/stream_gds.py,$(GDS_SETTINGS))
@@ -113,7 +114,7 @@ $(BUILD)/9_fix.odb: $(BUILD)/stamps/9_fix
 	@test -s $@
 
 $(BUILD)/10_final.odb: $(BUILD)/stamps/10_final
-	FINISH_INPUT=$(BUILD)/9_fix.odb FINISH_OUTPUT=$@ REGISTER_NAMES=$(BUILD)/register_names.txt \
+	FINISH_INPUT=$(BUILD)/$(FINISH_FROM).odb FINISH_OUTPUT=$@ REGISTER_NAMES=$(BUILD)/register_names.txt \
 	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
 
 # The synthesized netlist with the final register names, which sign-off

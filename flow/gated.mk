@@ -43,8 +43,9 @@ GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
              CLOCK_GATING=1 CLOCK_GATING_KEEP=flow/gating_keep.tsv CLOCK_GATING_MIN_SIZE=$(GATED_MIN_SIZE) \
              AREA_GROWTH=$(GATED_AREA_GROWTH) CORE_WIDTH=$(GATED_CORE_WIDTH) CORE_HEIGHT=$(GATED_CORE_HEIGHT) \
              CLOCK_TREE_ROOT_CELL=$(GATED_CLOCK_TREE_ROOT_CELL) CLOCK_TREE_CELLS='$(GATED_CLOCK_TREE_CELLS)' \
-             PLACE_OVERFLOW=$(GATED_PLACE_OVERFLOW) \
+             PLACE_OVERFLOW=$(GATED_PLACE_OVERFLOW) FINISH_FROM=9_clock \
              FLOORPLAN_SETTINGS_OVERRIDE='AREA_GROWTH CORE_WIDTH CORE_HEIGHT' \
+             FLOORPLAN_REGISTER_NAMES=$(GATED_BUILD)/register_names.txt \
              SIGNOFF_CFG=$(GATED_CFG) SIGNOFF_OUT=$(GATED_OUT) CHECKS=$(GATED_CHECKS)
 
 .PHONY: gated-synth gated-place gated-gds gated-early-equiv gated-netlist-db gated-ci-flow
@@ -144,8 +145,17 @@ macro-lead:
 # rules on its GDS in the background from the start
 GATED_EXTRA_DRC_CFG = signoff/$(GATED_NAME)-extra-rules.toml
 GATED_EXTRA_DRC_OUT = build/signoff-extra/$(GATED_NAME)
+# Every input is named, since a make that runs this one exports release
+# 1.0's paths, which a conditional assignment would keep (sign-off run 12's
+# first checks read release 1.0's netlist and currents that way)
 GATED_CHECK_VARS    = $(GATED_VARS) XPROP_DESIGN=$(ECO_SRC)/design.json \
-                      ANTENNA_GDS=$(GATED_BUILD)/10_final.gds DENSITY_GDS=$(GATED_BUILD)/10_final.gds
+                      SCAN_NETLIST=$(GATED_BUILD)/10_final.v BIST_NETLIST=$(GATED_BUILD)/10_final.v \
+                      EM_DB=$(GATED_BUILD)/10_final.odb TRUNK_DB=$(GATED_BUILD)/10_final.odb \
+                      ANTENNA_GDS=$(GATED_BUILD)/10_final.gds ANTENNA_DEF=$(GATED_BUILD)/10_final.def \
+                      ANTENNA_DIR=$(GATED_CHECKS)/antenna_strict DENSITY_GDS=$(GATED_BUILD)/10_final.gds \
+                      EM_IR_DIR=$(GATED_OUT)/ir EM_POWER=$(GATED_OUT)/power/instances.tsv \
+                      LATENCY_LOGS=$(GATED_OUT)/bench BIST_FAULT_GATESIM=$(GATED_OUT)/gatesim/final \
+                      LEAD_DB=$(GATED_BUILD)/10_final.odb
 
 .PHONY: gated-signoff gated-checks gated-check-rows
 
@@ -155,7 +165,7 @@ gated-signoff: gated-gds
 	signoff run $(GATED_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(GATED_EXTRA_DRC_OUT) > $(GATED_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
 	signoff run $(GATED_CFG) --record -j $(SIGNOFF_JOBS) --out $(GATED_OUT) 2>&1 | tee $(GATED_CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k gated-checks || rc=1; \
-	$(MAKE) -k $(GATED_VARS) path-tables PATHS_SIGNOFF=$(GATED_OUT) layout-picture macro-lead || rc=1; \
+	$(MAKE) -k $(GATED_CHECK_VARS) path-tables PATHS_SIGNOFF=$(GATED_OUT) layout-picture macro-lead || rc=1; \
 	wait $$drc || rc=1; \
 	tail -n 4 $(GATED_CHECKS)/extra_drc.log; \
 	grep -q '^PASS  drc' $(GATED_CHECKS)/extra_drc.log || { echo "FAIL: extra DRC rules, see $(GATED_CHECKS)/extra_drc.log"; rc=1; }; \
@@ -192,6 +202,7 @@ GATED_EFFECTIVE  = $(GATED_OUT)/timing/func/slow_1p08V_125C/effective.sdc
 GATED_VIEW_VARS  = $(GATED_VARS) VIEWS=$(GATED_BUILD)/views VIEWS_WORK=$(GATED_BUILD)/views-work \
                    VIEWS_LOGS=$(GATED_BUILD)/logs VIEWS_SIGNOFF=$(GATED_OUT) ROUTE_TRIAL_WORK=$(GATED_BUILD)/route-trial \
                    VIEWS_TIMING_WORK=$(GATED_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
+                   ROUTE_TRIAL_LEF=$(GATED_BUILD)/views/$(DESIGN).lef \
                    VIEWS_PREVIOUS=$(ECO_BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(GATED_VIEWS_SDC)
 
 $(GATED_VIEWS_SDC)/%.sdc: flow/sdc/views/%.sdc $(GATED_EFFECTIVE) flow/gated.mk
@@ -201,3 +212,28 @@ $(GATED_VIEWS_SDC)/%.sdc: flow/sdc/views/%.sdc $(GATED_EFFECTIVE) flow/gated.mk
 .PHONY: gated-views
 gated-views: $(ECO_BUILD)/views/MANIFEST.sha256
 	$(MAKE) $(GATED_VIEW_VARS) block-views
+
+# ----------------------------------------------------------------------------
+# Clock slew at the typical corner
+# ----------------------------------------------------------------------------
+
+# Sign-off run 12 found 28 clock pins over the 150 ps slew limit at the
+# typical corner (252 ps at worst), under buf_4 leaves of the gated row
+# queues' and soft-symbol units' trees. The stage after the fix stage sizes
+# up each driver whose clock pins are over 135 ps on the fix stage's
+# extracted wires, and routes the changed nets again.
+CELL_TYP_LIB   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS = $(foreach m,$(MACRO_CELLS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+CLOCK_SLEW_LIMIT = 0.135
+export CELL_TYP_LIB MACRO_TYP_LIBS
+
+$(BUILD)/stamps/9_clock: $(BUILD)/9_fix.odb FORCE
+	$(call stamp,$< flow/clock_fix.tcl flow/extract.tcl $(STAGE_COMMON),$(ROUTE_SETTINGS) CELL_TYP_LIB MACRO_TYP_LIBS CLOCK_SLEW_LIMIT)
+
+$(BUILD)/9_clock.odb: $(BUILD)/stamps/9_clock
+	@rm -f $@
+	EXTRACT_DB=$(BUILD)/9_fix.odb EXTRACT_SPEF=$(BUILD)/9_fix.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract4.log
+	CLOCK_FIX_INPUT=$(BUILD)/9_fix.odb CLOCK_FIX_SPEF=$(BUILD)/9_fix.spef CLOCK_FIX_OUTPUT=$@ \
+	  $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(BUILD)/logs/9_clock.log
+	@test -s $@

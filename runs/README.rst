@@ -38,6 +38,10 @@ views-1      309624e  views of release-1.0's final    n/r         n/r          n
                       database                                                                               trial route clean
 release-1.1  6adbf16  ECO on release-1.0, sign-off    +0.131      0            +0.062  0                0    831 added, 140 removed,
                       run 11 and release run (PASS)                                                          0 moved, 53.3 %
+gated-1      6adbf16  global route, stopped in        -0.11       -0.30        +0.01   0, 10            n/r  53.9 % at the tree,
+                      detailed routing                                                                       1,483 buf_16
+gated-2      6adbf16  global route, stopped           -1.33       -34.95       -0.04   728, 10          n/r  52.7 % at the tree,
+                                                                                                             wire length +22 %
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -49,4 +53,6 @@ release-1.0's final database and checked them with a trial route and flat timing
 release-1.1 is the ECO of release 1.1 on release-1.0's final database, with the RTL of the
 patch in eco/ at 6adbf16; its figures are those of sign-off run 11, made by one make signoff
 from an empty build folder with the ECO's trunk stage (commit fe532dc), whose release run at
-that commit also passes.
+that commit also passes. Runs gated-1 and gated-2 are release 1.2's first
+two implementations, whose record is run release-1.2's; their figures are
+the flow's own at global route.

@@ -202,3 +202,77 @@ gate's enable, through a 2.59 ns ``sg13g2_a221oi_1``, and global routing
 placement passed 0.11 on its way down to 0.10 at iteration 513. Release
 1.2 stops the placer at 0.11 (``PLACE_OVERFLOW``, set for release 1.2
 alone).
+
+5 Run gated-3 and Sign-off Run 12
+=================================
+
+Run gated-3 placed the release netlist on the second outline with the
+placer stopped at overflow 0.11. Global placement ended at iteration 503
+with 5.21 mm of wire (release 1.0: 5.38 mm), and the placed wire length
+was 6.85 mm. The figures of its stages are given in the following table.
+
+========================  ==========  ==========  ==========  ==========
+Stage                     Setup WNS   TNS         Hold WNS    Overflow
+========================  ==========  ==========  ==========  ==========
+Placement                 -0.085 ns   -0.23 ns    n/r         n/r
+Clock tree                -0.02 ns    -0.04 ns    +0.05 ns    n/r
+Global route, repaired    -0.16 ns    -1.57 ns    +0.03 ns    0
+Detailed route            n/r         n/r         n/r         0 DRC
+Fix stage                 -0.05 ns    n/r         +0.04 ns    n/r
+========================  ==========  ==========  ==========  ==========
+
+The two ECO rounds took 28 and 14 minutes, and the run took 1 h 24 min
+from global placement to GDS at eight threads. ``signoff run
+signoff/tdec_gated.toml --record`` (sign-off run 12, output
+``build/signoff/tdec_gated``) then passed 28 checks and failed one:
+
+::
+
+    FAIL  clocks       28 of 32 items passed, 553 s
+            fail slew/func/typ_1p20V_25C: 252.1 ps (at most 150),
+            u_iw_writer.g_buffer[0].u_queue.entry_pass[2]$_DFFE_PP_/CLK; 28 of 12968 pins over
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL tdec_gated (not signed off): 28 passed; failed: clocks
+
+Its figures against sign-off run 11 of release 1.1 are given in the
+following table.
+
+========================  =============  =============
+Figure                    Run 11 (1.1)   Run 12 (1.2)
+========================  =============  =============
+Power, ``workload``       162.70 mW      131.60 mW
+Clock network             43.67 mW       27.08 mW
+Sequential                70.74 mW       56.48 mW
+Combinational             22.14 mW       21.90 mW
+Macros                    26.15 mW       26.15 mW
+Setup, slow               +0.131 ns      +0.081 ns
+Hold, fast                +0.062 ns      +0.061 ns
+IR drop, worse rail       1.254 %        1.032 %
+Die area                  5,377,582 um2  5,333,498 um2
+Cell area                 1,590,229 um2  1,557,407 um2
+Utilization               53.33 %        53.15 %
+========================  =============  =============
+
+Both goals are met: 131.6 mW against at most 140, and a die 0.8 % under
+release 1.0's. The clock network saved 16.6 mW, more than the estimate
+of section 1, because the buf_4 leaves halve the internal energy of the
+ungated leaves too.
+
+The 28 clock pins over the limit lie under 18 leaf drivers, 17 of them
+buf_4, mostly in the trees of gated row queues and soft-symbol units,
+whose registers spread over longer wires than eight clock pins of one
+cluster usually do. The flow's views are the slow and the fast corner and
+carry no clock slew limit, so nothing repaired them. The new stage
+``9_clock`` (``flow/clock_fix.tcl``, release 1.2 only) reads the fix
+stage's extracted wires at the typical corner and takes each driver with
+a clock pin over 135 ps to the next size that brings all its clock pins
+under that margin, then routes the changed nets again.
+
+The first run of the own checks on this database read release 1.0's
+netlist and currents: the make that starts release 1.2's checks exports
+release 1.0's input paths, and the checks' conditional defaults kept
+them. Release 1.2's check target now names every input. The run of the
+strip rule on the final database first failed five gates, because the
+finish stage renames registers after their output nets; the check now
+maps the final names back to the synthesis names that the floorplan
+sorted, and passes.

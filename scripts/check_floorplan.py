@@ -587,8 +587,20 @@ def strip_bands(design, config, sizes, core, strips):
 def check_gates(design, config, sizes, report, core):
     unit_pattern, strips, strip_of_unit = read_strip_table(config["FLOORPLAN_SCRIPT"])
 
+    # The finish stage renames registers after their output nets, so a
+    # final layout's names are mapped back to the ones the floorplan sorted
+    synthesis_name = {}
+    if config.get("REGISTER_NAMES"):
+        for line in open(config["REGISTER_NAMES"]):
+            fields = line.split()
+            if len(fields) != 2:
+                report.fail("gates", f"unparsed line in {config['REGISTER_NAMES']}: {line.strip()}")
+                continue
+            synthesis_name[fields[1]] = fields[0]
+
     def strip_of(name):
-        unit = unit_pattern.match(plain(name))
+        name = synthesis_name.get(plain(name), plain(name))
+        unit = unit_pattern.match(name)
         return strip_of_unit.get(unit[1] if unit else "", strips[0])
 
     def master_of(component):
@@ -730,6 +742,7 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--signoff", help="sign-off configuration whose power sources must be the taps")
     parser.add_argument("--final", action="store_true", help="hold utilization to the target from below as well")
+    parser.add_argument("--register-names", help="synthesis and final register names, for a finished layout")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting of the config file that the make command line overrides")
     options = parser.parse_args()
@@ -738,6 +751,8 @@ def main():
     config["FLOORPLAN_SCRIPT"] = os.path.join(os.path.dirname(options.config), "floorplan.tcl")
     if options.final:
         config["FINAL"] = "1"
+    if options.register_names:
+        config["REGISTER_NAMES"] = options.register_names
     if options.signoff:
         config["SIGNOFF_SOURCES"] = signoff_config.load(options.signoff).get("power", {}).get("sources", {})
     kit = config["KIT_DIR"]
