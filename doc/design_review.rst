@@ -221,9 +221,10 @@ four cases in the following table.
 =============
 
 The clock gating of release 1.2 (Procyon-TDEC Specification, section 3.8)
-was reviewed once before design work, in the same way. The reading found
-the five cases in the following table. Case G2 does not hold for the
-sign-off checks as they work, and the plan was not changed for it.
+has five cases in its design review, given in the following table with
+the test or run that covers each. Case G2 does not hold for the sign-off
+checks as they work, and the plan was not changed for it. The runs are
+recorded in run release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +246,10 @@ sign-off checks as they work, and the plan was not changed for it.
        each inserted gate to ``scan_en`` and fails unless it finds the
        gate of each group once. The floorplan and scan check fails on a
        clock gate whose ``SCE`` is not ``scan_en``.
-     - ``check-scan`` on the final netlist, and the floorplan and scan
-       check with its failing case of one ``SCE`` tied low
-       (``check-floorplan-gate-case``). Neither has run yet
+     - ``check-scan`` on the final netlist (8 chains, 12,890 cells, 3,480
+       shift cycles, pass). The floorplan and scan check passes on all
+       246 gates in CI and on the final database, and fails on its case
+       of one ``SCE`` tied low (``check-floorplan-gate-case``)
    * - G2
      - With the RTL unchanged, a register-by-register comparison of RTL
        and netlist meets gates that exist only in the netlist, and the
@@ -255,13 +257,11 @@ sign-off checks as they work, and the plan was not changed for it.
        pass.
      - High as reported, not a fault
      - None needed. Sign-off's ``rtl`` and ``equiv`` checks fold a
-       latch-based kit gate into an enable on its registers. A gated
-       register is compared with the RTL's register and its enable, and
-       a wrong enable fails ``rtl``. The first gated netlist goes through
-       both checks before placement to show this.
-     - ``signoff run --only rtl,equiv`` on the first gated netlist, no
-       result recorded yet. ``rtl`` and ``gatesim`` in release 1.2's
-       sign-off, not yet run
+       latch-based kit gate into an enable on its registers, so a gated
+       register is compared with the RTL's register and its enable.
+     - ``make gated-early-equiv`` on the unplaced gated netlist (``rtl``
+       6 of 6, ``equiv`` 6 of 6), and ``rtl``, ``equiv`` and ``gatesim``
+       in release 1.2's sign-off runs, all passing
    * - G3
      - In sign-off run 11 the scheduler's phase bits and the descriptor
        valid bits launch setup paths of +0.131 and +0.192 ns, and the
@@ -272,10 +272,13 @@ sign-off checks as they work, and the plan was not changed for it.
        queues ungated costs about 4.6 mW of the estimated saving.
      - Medium
      - The groups on these paths were chosen from sign-off run 11's path
-       tables before the first placement and stay ungated (818
-       registers), each listed with its slack.
-     - Setup at the slow corner and hold at the fast corner of the first
-       gated placement and of release 1.2's sign-off, not yet run
+       tables before the first placement. The phase, descriptor valid,
+       head pointer and configuration registers stay ungated (50
+       registers). The row queues' rows are gated, with their slack held
+       by sign-off.
+     - Placement at the slow corner and the tree stage's hold of run
+       gated-3, and setup and hold in every mode and corner of release
+       1.2's sign-off, passing
    * - G4
      - The new outline moves every strip, macro and pin, so the trunk,
        the early macro branch and the port registers' clock leaves cannot
@@ -284,9 +287,11 @@ sign-off checks as they work, and the plan was not changed for it.
        again.
      - Low
      - They are built by release 1.0's rules and scripts on release
-       1.2's outline, and the lead is derived again at both corners.
-     - Hold at the fast corner into the macro inputs in release 1.2's
-       sign-off, and ``check-trunk``, not yet run
+       1.2's outline, and the lead is measured again at both corners
+       (``make gated-do-macro-lead``).
+     - Hold at the fast corner into the macro inputs in sign-off, and
+       ``check-trunk``, which failed once on a 0.20 um trunk segment and
+       led to a trunk stage after the clock stage
    * - G5
      - ``clockgate`` groups registers by enable net over the flat design,
        so one window-boundary enable can give one gate registers in both
@@ -296,6 +301,6 @@ sign-off checks as they work, and the plan was not changed for it.
      - Before the pass, the synthesis script gives each group of one
        unit an enable buffer of its own, so ``clockgate`` makes one gate
        for each group and no gate spans two units.
-     - The floorplan and scan check's rule that an inserted gate's
-       registers lie in one strip, on the placed gated design, not yet
-       run
+     - The floorplan and scan check's strip rule, passing on the placed
+       database in CI and on the final database with the final register
+       names mapped back to the synthesis names

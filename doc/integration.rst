@@ -695,3 +695,46 @@ Rail  Block drop at 1.25x  Chip grid's share
 VDD   1.57 % (18.81 mV)    0.43 % (5.19 mV)
 VSS   1.41 % (16.88 mV)    0.59 % (7.13 mV)
 ====  ===================  ===================
+
+11 Release 1.2
+==============
+
+Release 1.2 has release 1.1's function, ports and pin order, with clock
+gates inserted at synthesis, and it is placed and routed anew on an
+outline of its own (run release-1.2, Procyon-TDEC Floorplan, section 10).
+What the chip sees change from release 1.1 is given in the following
+table.
+
+=====================  ===============================  ===============================
+Item                   Release 1.1                      Release 1.2
+=====================  ===============================  ===============================
+Die                    2933.28 x 1833.30 um             2921.28 x 1825.74 um
+                       (5,377,582 um2)                  (5,333,498 um2)
+Pins                   release 1.0's positions          same order and edges, placed by
+                                                        the same rule on the new edges
+VDD taps (x)           south 740, 2196;                 south 736, 2184;
+                       north 1428, 1508 um              north 1420, 1500 um
+VSS taps (x)           south 1428, 1508;                south 1420, 1500;
+                       north 740, 2196 um               north 736, 2184 um
+Power, ``workload``    162.70 mW                        131.65 mW
+Block drop, VDD        15.04 mV (1.254 %)               12.38 mV (1.032 %)
+Block drop, VSS        13.50 mV (1.125 %)               11.66 mV (0.972 %)
+=====================  ===============================  ===============================
+
+The drops are those of sign-off runs 11 and 14 at the workload's power.
+At 1.25 times that power the block's drop is 1.25 times these, as in
+section 10, and the chip grid's share of the 2 % (24.0 mV) is given in
+the following table.
+
+====  ===================  ===================
+Rail  Block drop at 1.25x  Chip grid's share
+====  ===================  ===================
+VDD   1.29 % (15.48 mV)    0.71 % (8.52 mV)
+VSS   1.22 % (14.58 mV)    0.78 % (9.42 mV)
+====  ===================  ===================
+
+The hand-off views of release 1.2 (``make gated-views``) were not built:
+their pin table check compares the pin positions with the table of
+section 2, which gives release 1.0's positions, and stopped on the new
+outline. The pin positions of release 1.2 are those of its final DEF
+until its views are built.

@@ -427,17 +427,17 @@ prefix of its registers' names, and its clock net ``<prefix>.cg_clk_N``.
 
 The registers that have an enable after generic synthesis of release 1.2
 fall into the classes given in the following table. With the 14 wrapper
-gates, the 216 inserted gates make 230 ``sg13g2_slgcp_1`` cells in all.
+gates, the 232 inserted gates make 246 ``sg13g2_slgcp_1`` cells in all.
 
 ================================================  =========  ==============================================
 Class                                             Registers  Reason
 ================================================  =========  ==============================================
-Gated by an inserted gate                         3,049      216 groups of three or more registers
+Gated by an inserted gate                         3,849      232 groups of three or more registers
 ``tck`` domain                                    41         Not on ``clk``
 Behind a ``clock_gate`` instance                  512        Already gated
 Port registers of ``in_``, ``fb_`` and ``out_``   76         Their clock arrival sets the port budgets
-Groups of one or two registers                    125        The gate would take more power than it saves
-Groups on release 1.1's tight paths               818        A later clock leaf and the gate's enable check
+Groups of one or two registers                    93         The gate would take more power than it saves
+Groups on release 1.1's tight paths               50         A later clock leaf and the gate's enable check
                                                              would take their slack
 Total                                             4,621
 ================================================  =========  ==============================================
@@ -450,14 +450,15 @@ registers therefore saves more than its gate takes.
 The groups on tight paths are given in the following table with the worst
 slack of their paths in sign-off run 11, for setup at the slow corner and
 for hold at the fast corner. The row queues are
-``u_iw_writer.g_buffer[n].u_queue``.
+``u_iw_writer.g_buffer[n].u_queue``. Their rows (``entry_row``, 768
+registers) end the configuration value's setup paths (+0.151 ns) and
+start the hold paths into the buffer macros (+0.062 ns), but they are
+gated, because they carry about 4.6 mW of the saving. Their slack is
+held by sign-off like every other path's.
 
 ===========================================  ==========================================  ==============
 Registers                                    Paths                                       Slack (ns)
 ===========================================  ==========================================  ==============
-Row queue rows ``entry_row``                 End of the configuration value's setup      +0.151 setup,
-                                             paths, start of the hold paths into the     +0.062 hold
-                                             buffer macros
 Row queue head pointer ``head``              Start of a setup path into the buffer       +0.189
                                              macro
 Scheduler phase bit ``phase``                Start of the setup paths into the           +0.131, +0.179

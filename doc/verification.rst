@@ -1061,7 +1061,7 @@ are not changed for it. The mutants are drawn from the RTL, which holds
 none of the inserted gates, so the mutant check repeats release 1.1's
 draw and cannot show a fault of the gating. The gating is checked on the
 netlists by the checks given in the following table, against the rules of
-that section. None of them has run on the final database of release 1.2.
+that section, with their results on release 1.2 (run release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -1075,31 +1075,37 @@ that section. None of them has run on the final database of release 1.2.
        registers. A gated register is then compared with the RTL's
        register and its enable, and a wrong gate enable, such as a
        synchronous clear left out of it, fails ``rtl``.
-     - ``signoff run --only rtl,equiv`` started on the first gated
-       netlist (``build/tdec_gated/1_synth_named.v``), with no result
-       recorded yet. Not run on the final netlist
+     - Pass on the first gated netlist of run gated-1 and, by ``make
+       gated-early-equiv``, on the release netlist before placement
+       (``rtl`` 6 of 6, ``equiv`` 6 of 6), and in sign-off runs 12 to 14
+       on the final netlist
    * - ``gatesim`` of ``signoff run``
      - Every run of the main bench on the synthesized and the final
        gated netlists, from three random starts and from all ones
-     - Not run
+     - Pass, 22 of 22 items, in sign-off runs 12 to 14
    * - ``check-scan``
      - The shift through every chain on the final netlist. A gate whose
        ``SCE`` is not on ``scan_en`` stops its registers in shift while
        its enable is low, and every chain through them is corrupted. A
        trace of the chains' connections does not show this, and a shift
        simulation does.
-     - Not run
+     - Pass on the final netlist: 8 chains, 12,890 cells, 3,480 shift
+       cycles
    * - Floorplan and scan check (``scripts/check_floorplan.py``)
      - Fails on a clock gate whose ``SCE`` is not ``scan_en`` and on an
        inserted gate whose registers lie in two strips. Its failing case
        (``make check-floorplan-gate-case``) ties the ``SCE`` of one gate
        low.
-     - Not run, and the failing case has not run either
+     - Pass in CI on the stitched database and on the final database
+       (246 gates, 232 inserted over 3,849 registers). The failing case
+       fails as intended. The strip rule first failed five gates on the
+       final database, whose registers carry their final names, and now
+       maps them back to the synthesis names
    * - ``slack`` of ``signoff run``
      - The enable check of every gate and the paths of the ungated
        groups on tight paths, in every mode at the slow and fast corners,
        with the capture mode's timing among them
-     - Not run
+     - Pass in sign-off runs 12 to 14 (78 of 78 items)
 
 Yosys's ``clockgate`` ties the ``SCE`` of each gate that it inserts low,
 and the synthesis script connects it to ``scan_en`` afterwards. The

@@ -43,7 +43,7 @@ GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
              CLOCK_GATING=1 CLOCK_GATING_KEEP=flow/gating_keep.tsv CLOCK_GATING_MIN_SIZE=$(GATED_MIN_SIZE) \
              AREA_GROWTH=$(GATED_AREA_GROWTH) CORE_WIDTH=$(GATED_CORE_WIDTH) CORE_HEIGHT=$(GATED_CORE_HEIGHT) \
              CLOCK_TREE_ROOT_CELL=$(GATED_CLOCK_TREE_ROOT_CELL) CLOCK_TREE_CELLS='$(GATED_CLOCK_TREE_CELLS)' \
-             PLACE_OVERFLOW=$(GATED_PLACE_OVERFLOW) FINISH_FROM=9_clock \
+             PLACE_OVERFLOW=$(GATED_PLACE_OVERFLOW) FINISH_FROM=9_ctrunk \
              FLOORPLAN_SETTINGS_OVERRIDE='AREA_GROWTH CORE_WIDTH CORE_HEIGHT' \
              FLOORPLAN_REGISTER_NAMES=$(GATED_BUILD)/register_names.txt \
              SIGNOFF_CFG=$(GATED_CFG) SIGNOFF_OUT=$(GATED_OUT) CHECKS=$(GATED_CHECKS)
@@ -236,4 +236,25 @@ $(BUILD)/9_clock.odb: $(BUILD)/stamps/9_clock
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/9_extract4.log
 	CLOCK_FIX_INPUT=$(BUILD)/9_fix.odb CLOCK_FIX_SPEF=$(BUILD)/9_fix.spef CLOCK_FIX_OUTPUT=$@ \
 	  $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(BUILD)/logs/9_clock.log
+	@test -s $@
+
+# The clock trunk keeps its rule's width. The clock stage routes the clk
+# port net and the trunk again with the changed nets, and in run gated-3
+# that left one Metal2 segment of the trunk at 0.20 um (check-trunk after
+# sign-off run 13). As in release 1.1's trunk stage, both nets are routed
+# again on their own under their rule where the check fails.
+$(BUILD)/stamps/9_ctrunk: $(BUILD)/9_clock.odb FORCE
+	$(call stamp,$< flow/eco1_trunk.tcl scripts/check_trunk.py $(STAGE_COMMON),$(ROUTE_SETTINGS))
+
+$(BUILD)/9_ctrunk.odb: $(BUILD)/stamps/9_ctrunk
+	@rm -f $@
+	@mkdir -p $(BUILD)/reports
+	if $(OPENROAD_PYTHON) scripts/check_trunk.py $(BUILD)/9_clock.odb > $(BUILD)/logs/9_ctrunk_before.log 2>&1; then \
+	  cat $(BUILD)/logs/9_ctrunk_before.log; : > $(BUILD)/reports/nets_ctrunk.txt; cp $(BUILD)/9_clock.odb $@; \
+	else \
+	  cat $(BUILD)/logs/9_ctrunk_before.log; \
+	  grep -q '^FAIL: clock trunk' $(BUILD)/logs/9_ctrunk_before.log || exit 1; \
+	  TRUNK_INPUT=$(BUILD)/9_clock.odb TRUNK_OUTPUT=$@ ECO_NETS=$(BUILD)/reports/nets_ctrunk.txt \
+	    $(OPENROAD) flow/eco1_trunk.tcl 2>&1 | tee $(BUILD)/logs/9_ctrunk.log; \
+	fi
 	@test -s $@

@@ -42,6 +42,8 @@ gated-1      6adbf16  global route, stopped in        -0.11       -0.30        +
                       detailed routing                                                                       1,483 buf_16
 gated-2      6adbf16  global route, stopped           -1.33       -34.95       -0.04   728, 10          n/r  52.7 % at the tree,
                                                                                                              wire length +22 %
+gated-3      6adbf16  GDS, sign-off runs 12 to 14     +0.047      0            +0.013  0                0    53.2 %, 131.65 mW
+                      (run 14 PASS), release run                                                             trunk check open
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -53,6 +55,7 @@ release-1.0's final database and checked them with a trial route and flat timing
 release-1.1 is the ECO of release 1.1 on release-1.0's final database, with the RTL of the
 patch in eco/ at 6adbf16; its figures are those of sign-off run 11, made by one make signoff
 from an empty build folder with the ECO's trunk stage (commit fe532dc), whose release run at
-that commit also passes. Runs gated-1 and gated-2 are release 1.2's first
-two implementations, whose record is run release-1.2's; their figures are
-the flow's own at global route.
+that commit also passes. Runs gated-1 to gated-3 are release 1.2's
+implementations, whose record is run release-1.2's; the figures of gated-1
+and gated-2 are the flow's own at global route, and gated-3's are those of
+sign-off run 14.

@@ -276,3 +276,134 @@ strip rule on the final database first failed five gates, because the
 finish stage renames registers after their output nets; the check now
 maps the final names back to the synthesis names that the floorplan
 sorted, and passes.
+
+6 Clock and Trunk Stages, Sign-off Runs 13 and 14
+=================================================
+
+The clock stage sized 18 leaf drivers (17 ``sg13g2_buf_4`` to
+``sg13g2_buf_8`` or ``sg13g2_buf_16``, one ``sg13g2_buf_8`` to
+``sg13g2_buf_16``) and routed 102 nets again, with no DRC or antenna
+violation left. Sign-off run 13 then ended SIGNOFF PASS with 29 checks,
+the worst clock pin at 131.4 ps at the typical corner. The faster leaves
+took hold at the fast corner from +0.061 to +0.013 ns, and setup at the
+slow corner from +0.081 to +0.047 ns. Its release run ended SIGNOFF PASS
+with 30 checks.
+
+``check-trunk`` on run 13's database then failed:
+
+::
+
+    FAIL: clock_trunk30398     Metal2        1 segments, narrowest 0.200 um, limit 0.400 um
+
+The clock stage routes the port net and the trunk again with its changed
+nets. A trunk stage after it (``9_ctrunk``, release 1.1's
+``flow/eco1_trunk.tcl``) routed both nets again on their own under their
+rule, with 0 DRC violations, and the segment came back at the same width,
+so the check still fails on the final database. Its cause was not found
+in this run. Sign-off run 14 on that database (``signoff run
+signoff/tdec_gated.toml --record``) ends SIGNOFF PASS with 29 checks and
+the figures of run 13, and its release run (``--release``, output
+``build/signoff/tdec_gated-release``) was started on it. The worst slack
+per mode and corner of run 14 is given in the following table.
+
+========  ============================  ============================
+Mode      Setup slow / typ / fast (ns)  Hold slow / typ / fast (ns)
+========  ============================  ============================
+func      +0.047 / +1.927 / +2.660      +0.109 / +0.057 / +0.013
+shift     +4.371 / +5.517 / +6.130      +0.109 / +0.057 / +0.013
+capture   +0.047 / +1.927 / +2.660      +0.109 / +0.057 / +0.013
+bist      +0.084 / +1.927 / +2.660      +0.109 / +0.057 / +0.013
+========  ============================  ============================
+
+Power by group, cell area and utilization against release 1.1 are given
+in the following table.
+
+========================  =============  =============
+Figure                    Run 11 (1.1)   Run 14 (1.2)
+========================  =============  =============
+Power, ``workload``       162.70 mW      131.65 mW
+Clock network             43.67 mW       27.13 mW
+Sequential                70.74 mW       56.48 mW
+Combinational             22.14 mW       21.90 mW
+Macros                    26.15 mW       26.15 mW
+Leakage                   0.023 mW       0.023 mW
+IR drop VDD / VSS         1.254 / 1.125  1.032 / 0.972
+                          %              %
+Die area                  5,377,582 um2  5,333,498 um2
+Cell area                 1,590,229 um2  1,557,604 um2
+Utilization               53.33 %        53.16 %
+Registers gated           5,504 behind   5,504 behind 14,
+                          14 gates       3,849 behind 232
+========================  =============  =============
+
+The ten worst setup paths at the slow corner and hold paths at the fast
+corner of sign-off run 13, whose database differs from run 14's only in
+the trunk's wires, written by ``scripts/path_table.py`` (``make
+gated-do-path-tables PATHS_SIGNOFF=build/signoff/tdec_gated``):
+
+::
+
+       Slack  Levels     Net     Data  Start -> End
+       0.047      13    0.1%    6.455  u_iw_writer.g_buffer[6].u_queue.head$_DFFE_PN0P_ -> g_buffer[6].u_sram.u_macro
+       0.084      17    1.1%    6.507  g_decoder[1].u_dec_core.g_ring[0].u_branch.index[0]$_SDFF_PP0_ -> ...u_branch.scaled[0]$_SDFF_PP1_
+       0.127      11    0.1%    6.233  u_iw_writer.g_buffer[4].u_queue.head$_DFFE_PN0P_ -> g_buffer[4].u_sram.u_macro
+       0.128      16    0.2%    6.329  u_iw_writer.g_buffer[4].u_queue.head$_DFFE_PN0P_ -> g_buffer[4].u_sram.u_macro
+       0.155      18    0.7%    6.124  g_decoder[0].u_dec_core.g_ring[1].u_backward.metrics[8]$_SDFF_PP0_ -> ...u_backward.pairs[121]$_DFF_P_
+       0.176      15    0.0%    6.158  g_decoder[0].u_dec_core.back_window[0]$_DFFE_PP_ -> dec_bank_address[14]$_DFF_P_
+       0.177      15    0.1%    6.044  g_decoder[0].u_dec_core.back_window[0]$_DFFE_PP_ -> dec_bank_address[15]$_DFF_P_
+       0.202      20    0.1%    6.455  g_decoder[0].u_dec_core.phase$_DFFE_PN0P_ -> ...u_app.backward_relative[55]$_DFF_P_
+       0.212      15    0.1%    6.136  g_decoder[1].u_dec_core.phase$_DFFE_PN0P_ -> ...u_app.backward_relative[23]$_DFF_P_
+       0.228      14    0.0%    6.289  dec_buffer_write[7]$_DFF_PN0_ -> g_buffer[7].u_sram.u_macro
+
+       Slack  Levels     Net     Data  Start -> End
+       0.013       0    0.4%    0.152  u_iw_writer.g_buffer[5].u_queue.entry_pass[2]$_DFFE_PP_ -> ...g_stream[0].word_count[5]$_DFFE_PN0P_
+       0.041       0    0.5%    0.154  u_iw_writer.g_buffer[5].u_queue.entry_row[35]$_DFFE_PP_ -> ...g_buffer[4].u_queue.entry_row[20]$_DFFE_PP_
+       0.042       0    0.3%    0.143  u_iw_writer.g_buffer[5].u_queue.entry_row[36]$_DFFE_PP_ -> ...g_buffer[5].half_row[45]$_DFFE_PP_
+       0.046       0    0.5%    0.155  u_iw_writer.g_buffer[4].u_queue.entry_pass[0]$_DFFE_PP_ -> ...g_stream[2].word_count[1]$_DFFE_PN0P_
+       0.051       0    0.5%    0.145  u_iw_writer.g_buffer[5].u_queue.entry_row[29]$_DFFE_PP_ -> ...g_buffer[5].half_row[35]$_DFFE_PP_
+       0.051       0    0.4%    0.145  u_iw_writer.g_buffer[5].u_queue.entry_row[3]$_DFFE_PP_ -> ...g_buffer[5].half_row[27]$_DFFE_PP_
+       0.051       0    0.4%    0.143  u_iw_writer.g_buffer[5].u_queue.entry_row[30]$_DFFE_PP_ -> ...g_buffer[5].half_row[83]$_DFFE_PP_
+       0.053       0    0.5%    0.158  u_iw_writer.g_buffer[5].u_queue.entry_row[44]$_DFFE_PP_ -> ...g_buffer[4].half_row[30]$_DFFE_PP_
+       0.057       1    2.5%    0.263  dec_bank_write_data[29]$_DFF_P_ -> g_bank[1].u_sram.u_macro
+       0.059       0    0.7%    0.148  u_iw_writer.g_buffer[5].u_queue.entry_row[28]$_DFFE_PP_ -> ...g_buffer[5].half_row[72]$_DFFE_PP_
+
+The head pointers, which stayed ungated, now end the worst setup path
+into their buffer macros. The worst hold paths run between gated row
+queue registers and their neighbours in buffers 4 and 5, whose leaves
+the clock stage made faster. The gated row queues' rows pass setup and
+hold in every mode.
+
+The macro branch's lead over the register leaves, measured on run 13's
+database with sign-off's parasitics (``make gated-do-macro-lead``, one
+corner a session, flow constraints), is 0.81 to 1.26 ns at the slow corner
+and 0.34 to 0.48 ns at the fast corner, against the planned 0.75 ns at the
+slow corner. The worst hold into a macro input is +0.051 ns at the fast
+corner in that report, and +0.057 ns in sign-off.
+
+The own checks on run 14's database and files pass except two: scan (8
+chains of 1,611 and 1,612 cells, 12,890 scan cells, 3,480 shift cycles),
+BIST and TAP (12 results), ``bist_fault`` on the final netlist from four
+starts, four-state reset (1,500 cycles, 0 unknown control samples),
+latencies (336.5 positions, 18,656 + 828 cycles), floorplan, taps and
+gates, the proofs of mutants 103 and 105, and the stand-in of the current
+density. ``check-trunk`` fails as above, and ``check-em`` reads 80.6 % of
+the DC limit on Metal1 in a 0.26 um ``VDD`` piece at (1607.0, 1761.8) um,
+18 pieces over 60 %, at the cells' pin joints, the cause of the
+current-density row. The row checker's bench, the stricter antenna deck
+and the kit's extra DRC rules on run 14's database had not finished when
+this record was written; on run 13's database the stricter antenna deck
+passed with no failure.
+
+The layout of the final database:
+
+.. image:: release-1.2-layout.png
+
+7 Open
+======
+
+- ``check-trunk`` fails on one 0.20 um Metal2 segment of the clock
+  trunk, so release 1.2 is not signed off.
+- The hand-off views were not built (Procyon-TDEC Integration Notes,
+  section 11).
+- ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 was not
+  run end to end, and its time is not recorded.
