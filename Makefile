@@ -206,6 +206,7 @@ path-tables:
 
 EARLY_DB ?= $(BUILD)/6_dplace.odb
 EARLY_OUT ?= build/flow-early
+CI_EARLY_OUT ?= build/ci-early
 
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CFG) --early $(EARLY_DB) --out $(EARLY_OUT)
@@ -220,7 +221,7 @@ ci-flow: $(BUILD)/5_scan.odb $(BUILD)/1_synth_named.v check-floorplan-case check
 	for mode in func shift capture bist; do \
 	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/5_scan.odb $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/logs/check_placed_$$mode.log; \
 	done
-	$(MAKE) early EARLY_DB=$(BUILD)/5_scan.odb EARLY_OUT=build/ci-early
+	$(MAKE) early EARLY_DB=$(BUILD)/5_scan.odb EARLY_OUT=$(CI_EARLY_OUT)
 
 clean:
 	rm -rf $(BUILD)

@@ -78,7 +78,7 @@ gated-netlist-db:
 # the floorplan, scan and gate rules and to its constraints, and the early
 # sign-off on its placed database
 gated-ci-flow: gated-synth
-	$(MAKE) $(GATED_VARS) ci-flow EARLY_OUT=build/ci-early-gated
+	$(MAKE) $(GATED_VARS) ci-flow CI_EARLY_OUT=build/ci-early-gated
 
 # Any other target of the flow on release 1.2: make gated-do-TARGET
 gated-do-%: $(ECO_SRC)/design.json
@@ -179,8 +179,7 @@ gated-checks:
 	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) $(GATED_CHECK_VARS) check-floorplan-final check-xprop check-scan check-em \
 	  check-em-grid check-trunk check-latency check-bist check-bist-fault check-antenna-strict metal-density \
 	  check-mutant-103 check-mutant-105 MUTANT_DESIGN=$(ECO_SRC)/design.json MUTANT_ROOT=$(ECO_SRC) \
-	  MUTANT_PROOFS=$(GATED_CHECKS)/mutants
-	$(MAKE) gated-check-rows
+	  MUTANT_PROOFS=$(GATED_CHECKS)/mutants gated-check-rows
 
 # The row checker's bench on the final netlist, from four starts
 gated-check-rows:
