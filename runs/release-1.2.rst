@@ -303,7 +303,7 @@ so the check still fails on the final database. Its cause was not found
 in this run. Sign-off run 14 on that database (``signoff run
 signoff/tdec_gated.toml --record``) ends SIGNOFF PASS with 29 checks and
 the figures of run 13, and its release run (``--release``, output
-``build/signoff/tdec_gated-release``) was started on it. The worst slack
+``build/signoff/tdec_gated-release``) ends SIGNOFF PASS with 30 checks. The worst slack
 per mode and corner of run 14 is given in the following table.
 
 ========  ============================  ============================
@@ -389,10 +389,11 @@ gates, the proofs of mutants 103 and 105, and the stand-in of the current
 density. ``check-trunk`` fails as above, and ``check-em`` reads 80.6 % of
 the DC limit on Metal1 in a 0.26 um ``VDD`` piece at (1607.0, 1761.8) um,
 18 pieces over 60 %, at the cells' pin joints, the cause of the
-current-density row. The row checker's bench, the stricter antenna deck
-and the kit's extra DRC rules on run 14's database had not finished when
-this record was written; on run 13's database the stricter antenna deck
-passed with no failure.
+current-density row. On run 13's database the stricter antenna deck passed
+with no failure. The row checker's bench did not run in the first pass,
+because the check target ran it only after the others had passed, and
+its run on the final netlist and the kit's extra DRC rules on run 14's
+GDS had not finished when this record was written.
 
 The layout of the final database:
 
@@ -407,3 +408,5 @@ The layout of the final database:
   section 11).
 - ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 was not
   run end to end, and its time is not recorded.
+- The kit's extra DRC rules and the row checker's bench on the final
+  database have no recorded result.
