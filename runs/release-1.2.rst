@@ -391,9 +391,11 @@ the DC limit on Metal1 in a 0.26 um ``VDD`` piece at (1607.0, 1761.8) um,
 18 pieces over 60 %, at the cells' pin joints, the cause of the
 current-density row. On run 13's database the stricter antenna deck passed
 with no failure. The row checker's bench did not run in the first pass,
-because the check target ran it only after the others had passed, and
-its run on the final netlist and the kit's extra DRC rules on run 14's
-GDS had not finished when this record was written.
+because the check target ran it only after the others had passed. Run
+alone (``make gated-check-rows``), it passes on the final netlist from
+four starts for the workload, config, slow_equalizer and weight runs. The
+kit's extra DRC rules on run 14's GDS had not finished when this record
+was written.
 
 The layout of the final database:
 
@@ -408,5 +410,4 @@ The layout of the final database:
   section 11).
 - ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 was not
   run end to end, and its time is not recorded.
-- The kit's extra DRC rules and the row checker's bench on the final
-  database have no recorded result.
+- The kit's extra DRC rules on the final GDS have no recorded result.
