@@ -18,7 +18,7 @@ BIST_FAULT_GATESIM ?= $(SIGNOFF_OUT)/gatesim/final
 
 .PHONY: checks checks-cases \
         check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist \
-        check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
+        check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-trunk-widen-case check-latency-case \
         check-bist-case check-bist-fault check-bist-fault-case
 
 checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency check-bist check-floorplan-final \
@@ -27,7 +27,7 @@ checks: check-xprop check-scan check-em check-em-grid check-trunk check-latency 
 checks-cases: check-xprop-case check-scan-case check-em-case check-em-grid-case check-trunk-case check-latency-case \
               check-bist-case check-antenna-strict-case check-mutants-equiv-case \
               views-model-tables-case check-views-timing-case check-abstract-route-case eco1-cases \
-              check-floorplan-gate-case
+              check-floorplan-gate-case check-trunk-widen-case
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -113,6 +113,23 @@ check-trunk-case:
 	  cat $(CHECKS)/trunk_case.log; echo "check_trunk.py passed a trunk segment at minimum width"; exit 1; \
 	fi
 	grep 'FAIL: clock_trunk *Metal5 .* narrowest 0.200 um' $(CHECKS)/trunk_case.log
+
+# Release 1.2's trunk stage widens a narrow trunk segment in place only
+# where the rule's spacing holds: on the narrow case it widens the segment
+# and the trunk check then passes; with a signal wire 0.30 um beside the
+# segment it must fail and name that wire.
+check-trunk-widen-case:
+	@mkdir -p $(CHECKS)/trunk_widen
+	$(OPENROAD_PYTHON) flow/trunk_widen.py tests/cases/trunk_narrow.def $(CHECKS)/trunk_widen/narrow.odb \
+	  > $(CHECKS)/trunk_widen/narrow.log 2>&1 || { cat $(CHECKS)/trunk_widen/narrow.log; exit 1; }
+	grep '^widen: clock_trunk Metal5 .* from 0.20 to 0.40 um' $(CHECKS)/trunk_widen/narrow.log
+	$(OPENROAD_PYTHON) scripts/check_trunk.py $(CHECKS)/trunk_widen/narrow.odb > $(CHECKS)/trunk_widen/narrow_check.log 2>&1 \
+	  || { cat $(CHECKS)/trunk_widen/narrow_check.log; echo "the trunk check failed after widening"; exit 1; }
+	if $(OPENROAD_PYTHON) flow/trunk_widen.py tests/cases/trunk_widen_blocked.def $(CHECKS)/trunk_widen/blocked.odb \
+	    > $(CHECKS)/trunk_widen/blocked.log 2>&1; then \
+	  cat $(CHECKS)/trunk_widen/blocked.log; echo "trunk_widen.py widened a segment beside another wire"; exit 1; \
+	fi
+	grep 'FAIL: clock_trunk Metal5 .* other_signal is 0.300 um away' $(CHECKS)/trunk_widen/blocked.log
 
 # ----------------------------------------------------------------------------
 # Fixed latencies

@@ -237,23 +237,30 @@ $(BUILD)/9_clock.odb: $(BUILD)/stamps/9_clock
 	  $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(BUILD)/logs/9_clock.log
 	@test -s $@
 
-# The clock trunk keeps its rule's width. The clock stage routes the clk
-# port net and the trunk again with the changed nets, and in run gated-3
-# that left one Metal2 segment of the trunk at 0.20 um (check-trunk after
-# sign-off run 13). As in release 1.1's trunk stage, both nets are routed
-# again on their own under their rule where the check fails.
+# The clock trunk keeps its rule's width. In run gated-3 the routing rounds
+# left one Metal2 segment of the trunk at 0.20 um, the router's step into
+# the A pin of clkbuf_0_clk (check-trunk after sign-off run 13). Routing the
+# port net and the trunk again on their own, as release 1.1's trunk stage
+# does, drew the same step (sign-off run 14), since signal wires beside the
+# pin leave no other way in. Where the check fails, this stage draws each
+# such segment at the rule's width in place, where the rule's spacing to
+# every other shape on its layer holds (flow/trunk_widen.py), and the check
+# must then pass.
 $(BUILD)/stamps/9_ctrunk: $(BUILD)/9_clock.odb FORCE
-	$(call stamp,$< flow/eco1_trunk.tcl scripts/check_trunk.py $(STAGE_COMMON),$(ROUTE_SETTINGS))
+	$(call stamp,$< flow/trunk_widen.py scripts/check_trunk.py $(STAGE_COMMON),$(ROUTE_SETTINGS))
 
 $(BUILD)/9_ctrunk.odb: $(BUILD)/stamps/9_ctrunk
 	@rm -f $@
 	@mkdir -p $(BUILD)/reports
 	if $(OPENROAD_PYTHON) scripts/check_trunk.py $(BUILD)/9_clock.odb > $(BUILD)/logs/9_ctrunk_before.log 2>&1; then \
-	  cat $(BUILD)/logs/9_ctrunk_before.log; : > $(BUILD)/reports/nets_ctrunk.txt; cp $(BUILD)/9_clock.odb $@; \
+	  cat $(BUILD)/logs/9_ctrunk_before.log; cp $(BUILD)/9_clock.odb $@; \
 	else \
 	  cat $(BUILD)/logs/9_ctrunk_before.log; \
 	  grep -q '^FAIL: clock trunk' $(BUILD)/logs/9_ctrunk_before.log || exit 1; \
-	  TRUNK_INPUT=$(BUILD)/9_clock.odb TRUNK_OUTPUT=$@ ECO_NETS=$(BUILD)/reports/nets_ctrunk.txt \
-	    $(OPENROAD) flow/eco1_trunk.tcl 2>&1 | tee $(BUILD)/logs/9_ctrunk.log; \
+	  $(OPENROAD_PYTHON) flow/trunk_widen.py $(BUILD)/9_clock.odb $@.tmp 2>&1 | tee $(BUILD)/logs/9_ctrunk.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  $(OPENROAD_PYTHON) scripts/check_trunk.py $@.tmp 2>&1 | tee $(BUILD)/logs/9_ctrunk_after.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  mv $@.tmp $@; \
 	fi
 	@test -s $@

@@ -17,6 +17,7 @@ VIEWS_NETS      = VDD VSS
 VIEWS_LIBS_slow = $(CELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEWS_LIBS_fast = $(CELL_FAST_LIB) $(MACRO_FAST_LIBS)
 VIEWS_DOC       = doc/integration.rst
+VIEWS_PIN_MARKER ?=
 STA            ?= sta -no_init -no_splash -exit
 
 VIEWS_FILES     = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
@@ -156,7 +157,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_NETLIST) flow/views_sdc
 $(VIEWS)/$(DESIGN)_pins.tsv: $(VIEWS_DEF) flow/sdc/views/func.sdc scripts/pin_order.py $(VIEWS_DOC)
 	@mkdir -p $(VIEWS) $(VIEWS_LOGS)
 	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DEF) --sdc flow/sdc/views/func.sdc --tsv $@ \
-	  --doc $(VIEWS_DOC) --check 2>&1 | tee $(VIEWS_LOGS)/views_pins.log
+	  --doc $(VIEWS_DOC) $(if $(VIEWS_PIN_MARKER),--marker $(VIEWS_PIN_MARKER)) --check 2>&1 | tee $(VIEWS_LOGS)/views_pins.log
 
 # ----------------------------------------------------------------------------
 # IR drop and current density
