@@ -172,13 +172,19 @@ eco1-gds: $(ECO_BUILD)/12_final.gds
 
 # As for release 1.0: the whole sign-off on the ECO's database, its figures
 # recorded, then the project's own checks on the same database and run, and
-# the kit's extra DRC rules on its GDS in the background from the start
+# the kit's extra DRC rules on its GDS in the background from the start.
+# The check variables name every input and output folder, since the
+# Makefile exports its variables and a sub-make keeps a parent's value of a
+# conditional default: until ANTENNA_DEF and ANTENNA_DIR were named, the
+# stricter antenna check of release 1.1 took its gates' names from release
+# 1.0's DEF and wrote into release 1.0's check folder.
 ECO_EXTRA_DRC_CFG = signoff/$(ECO_NAME)-extra-rules.toml
 ECO_EXTRA_DRC_OUT = build/signoff-extra/$(ECO_NAME)
 ECO_CHECK_VARS    = CHECKS=$(ECO_CHECKS) SIGNOFF_CFG=$(ECO_CFG) SIGNOFF_OUT=$(ECO_OUT) \
                     XPROP_DESIGN=$(ECO_SRC)/design.json SCAN_NETLIST=$(ECO_BUILD)/12_final.v \
                     EM_DB=$(ECO_BUILD)/12_final.odb TRUNK_DB=$(ECO_BUILD)/12_final.odb \
                     BIST_NETLIST=$(ECO_BUILD)/12_final.v ANTENNA_GDS=$(ECO_BUILD)/12_final.gds \
+                    ANTENNA_DEF=$(ECO_BUILD)/12_final.def ANTENNA_DIR=$(ECO_CHECKS)/antenna_strict \
                     DENSITY_GDS=$(ECO_BUILD)/12_final.gds EM_IR_DIR=$(ECO_OUT)/ir \
                     EM_POWER=$(ECO_OUT)/power/instances.tsv LATENCY_LOGS=$(ECO_OUT)/bench \
                     BIST_FAULT_GATESIM=$(ECO_OUT)/gatesim/final
@@ -257,11 +263,16 @@ eco1-lef-pins-case:
 
 # The same views as release 1.0's, from the ECO's database and its sign-off
 # run. The abstract must keep release 1.0's pins, and the list of
-# changes tells chip integration which views to take again.
+# changes tells chip integration which views to take again. Every path that
+# the views' rules give with a conditional default is named here, since the
+# Makefile exports its variables and a sub-make would otherwise keep release
+# 1.0's value (the trial route read release 1.0's abstract that way until
+# ROUTE_TRIAL_LEF was named).
 ECO_VIEW_VARS = VIEWS=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views-work VIEWS_LOGS=$(ECO_BUILD)/logs \
                 VIEWS_DB=$(ECO_BUILD)/12_final.odb VIEWS_DEF=$(ECO_BUILD)/12_final.def \
                 VIEWS_NETLIST=$(ECO_BUILD)/12_final.v VIEWS_GDS=$(ECO_BUILD)/12_final.gds \
                 VIEWS_SIGNOFF=$(ECO_OUT) SIGNOFF_CFG=$(ECO_CFG) ROUTE_TRIAL_WORK=$(ECO_BUILD)/route-trial \
+                ROUTE_TRIAL_LEF=$(ECO_BUILD)/views/$(DESIGN).lef \
                 VIEWS_TIMING_WORK=$(ECO_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
                 VIEWS_PREVIOUS=$(BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(ECO_VIEWS_SDC)
 

@@ -194,6 +194,8 @@ gated-check-rows:
 
 # The same views as releases 1.0 and 1.1, from release 1.2's database and
 # sign-off run, with the list of what changed against release 1.1's. The
+# pin table check compares with release 1.2's own table in the integration
+# notes (section 11), since the pins moved with the outline. The
 # mode constraints take the budget reference registers that sign-off took
 # for this layout, read from its effective constraints.
 GATED_VIEWS_SDC  = $(GATED_BUILD)/sdc-views
@@ -202,7 +204,8 @@ GATED_VIEW_VARS  = $(GATED_VARS) VIEWS=$(GATED_BUILD)/views VIEWS_WORK=$(GATED_B
                    VIEWS_LOGS=$(GATED_BUILD)/logs VIEWS_SIGNOFF=$(GATED_OUT) ROUTE_TRIAL_WORK=$(GATED_BUILD)/route-trial \
                    VIEWS_TIMING_WORK=$(GATED_BUILD)/views-timing VIEWS_CHANGES=CHANGES.txt \
                    ROUTE_TRIAL_LEF=$(GATED_BUILD)/views/$(DESIGN).lef \
-                   VIEWS_PREVIOUS=$(ECO_BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(GATED_VIEWS_SDC)
+                   VIEWS_PREVIOUS=$(ECO_BUILD)/views/MANIFEST.sha256 VIEWS_SDC_DIR=$(GATED_VIEWS_SDC) \
+                   VIEWS_PIN_MARKER=release-1.2
 
 $(GATED_VIEWS_SDC)/%.sdc: flow/sdc/views/%.sdc $(GATED_EFFECTIVE) flow/gated.mk
 	@mkdir -p $(GATED_VIEWS_SDC)
@@ -241,8 +244,8 @@ $(BUILD)/9_clock.odb: $(BUILD)/stamps/9_clock
 # left one Metal2 segment of the trunk at 0.20 um, the router's step into
 # the A pin of clkbuf_0_clk (check-trunk after sign-off run 13). Routing the
 # port net and the trunk again on their own, as release 1.1's trunk stage
-# does, drew the same step (sign-off run 14), since signal wires beside the
-# pin leave no other way in. Where the check fails, this stage draws each
+# does, drew the same step (sign-off run 14); why the router leaves the rule
+# off that step was not found. Where the check fails, this stage draws each
 # such segment at the rule's width in place, where the rule's spacing to
 # every other shape on its layer holds (flow/trunk_widen.py), and the check
 # must then pass.

@@ -2,12 +2,13 @@
 # trunk_widen.py  Trunk segments left at minimum width drawn at the rule's
 # ============================================================================
 
-# The detailed router draws the last step into a cell pin at the layer's
-# default width, even on a net with a non-default rule. On release 1.2's
-# layout this left one Metal2 segment of the clock trunk at 0.20 um, 1.68 um
-# long, from the Metal3 trunk down to the A pin of clkbuf_0_clk; routing the
-# trunk again on its own (runs gated-3 and sign-off run 14) drew the same
-# step, because signal wires beside the pin leave the trunk no other way in.
+# On release 1.2's layout the detailed router left one Metal2 segment of
+# the clock trunk at the layer's default width, 0.20 um: a 1.68 um step
+# from the Via2 under the 0.40 um Metal3 trunk to the Via1 onto the A pin of
+# clkbuf_0_clk, drawn without the net's non-default rule. Routing the port
+# net and the trunk again on their own (run gated-3, before sign-off run 14)
+# drew the same step. Why the router leaves the rule off that step was not
+# found.
 #
 # This stage gives each such segment of the clk port net and the trunk net
 # the rule's layer width, in place, where the widened shape keeps the rule's
