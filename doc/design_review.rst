@@ -290,8 +290,9 @@ recorded in run release-1.2.
        1.2's outline, and the lead is measured again at both corners
        (``make gated-do-macro-lead``).
      - Hold at the fast corner into the macro inputs in sign-off, and
-       ``check-trunk``, which failed once on a 0.20 um trunk segment and
-       led to a trunk stage after the clock stage
+       ``check-trunk``, which failed on a 0.20 um trunk segment after
+       sign-off runs 13 and 14 and passes after sign-off run 15, whose
+       trunk stage draws that segment at the rule's width in place
    * - G5
      - ``clockgate`` groups registers by enable net over the flat design,
        so one window-boundary enable can give one gate registers in both

@@ -1077,20 +1077,20 @@ that section, with their results on release 1.2 (run release-1.2).
        synchronous clear left out of it, fails ``rtl``.
      - Pass on the first gated netlist of run gated-1 and, by ``make
        gated-early-equiv``, on the release netlist before placement
-       (``rtl`` 6 of 6, ``equiv`` 6 of 6), and in sign-off runs 12 to 14
+       (``rtl`` 6 of 6, ``equiv`` 6 of 6), and in sign-off runs 12 to 15
        on the final netlist
    * - ``gatesim`` of ``signoff run``
      - Every run of the main bench on the synthesized and the final
        gated netlists, from three random starts and from all ones
-     - Pass, 22 of 22 items, in sign-off runs 12 to 14
+     - Pass, 22 of 22 items, in sign-off runs 12 to 15
    * - ``check-scan``
      - The shift through every chain on the final netlist. A gate whose
        ``SCE`` is not on ``scan_en`` stops its registers in shift while
        its enable is low, and every chain through them is corrupted. A
        trace of the chains' connections does not show this, and a shift
        simulation does.
-     - Pass on the final netlist: 8 chains, 12,890 cells, 3,480 shift
-       cycles
+     - Pass on the final netlists of sign-off runs 14 and 15: 8 chains,
+       12,890 cells, 3,480 shift cycles
    * - Floorplan and scan check (``scripts/check_floorplan.py``)
      - Fails on a clock gate whose ``SCE`` is not ``scan_en`` and on an
        inserted gate whose registers lie in two strips. Its failing case
@@ -1105,7 +1105,7 @@ that section, with their results on release 1.2 (run release-1.2).
      - The enable check of every gate and the paths of the ungated
        groups on tight paths, in every mode at the slow and fast corners,
        with the capture mode's timing among them
-     - Pass in sign-off runs 12 to 14 (78 of 78 items)
+     - Pass in sign-off runs 12 to 15 (78 of 78 items)
 
 Yosys's ``clockgate`` ties the ``SCE`` of each gate that it inserts low,
 and the synthesis script connects it to ``scan_en`` afterwards. The

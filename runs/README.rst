@@ -42,8 +42,8 @@ gated-1      6adbf16  global route, stopped in        -0.11       -0.30        +
                       detailed routing                                                                       1,483 buf_16
 gated-2      6adbf16  global route, stopped           -1.33       -34.95       -0.04   728, 10          n/r  52.7 % at the tree,
                                                                                                              wire length +22 %
-gated-3      6adbf16  GDS, sign-off runs 12 to 14     +0.047      0            +0.013  0                0    53.2 %, 131.65 mW
-                      (run 14 PASS), release run                                                             trunk check open
+gated-3      6adbf16  GDS, sign-off runs 12 to 15     +0.047      0            +0.013  0                0    53.2 %, 131.65 mW,
+                      (14 and 15 PASS), release run                                                          trunk widened (run 15)
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -58,4 +58,5 @@ from an empty build folder with the ECO's trunk stage (commit fe532dc), whose re
 that commit also passes. Runs gated-1 to gated-3 are release 1.2's
 implementations, whose record is run release-1.2's; the figures of gated-1
 and gated-2 are the flow's own at global route, and gated-3's are those of
-sign-off run 14.
+sign-off runs 14 and 15, which differ only in the trunk stage's one widened
+segment.

@@ -401,13 +401,74 @@ The layout of the final database:
 
 .. image:: release-1.2-layout.png
 
-7 Open
+7 Trunk Stage in Place, Sign-off Run 15
+=======================================
+
+The trunk net's wire on the clock stage's database, decoded segment by
+segment, shows what the check found. The 0.20 um segment is a 1.68 um
+Metal2 step from (1438.08, 975.66) to (1438.08, 977.34) um, from the Via2
+under the 0.40 um Metal3 trunk to the Via1 onto the ``A`` pin of
+``clkbuf_0_clk``, drawn without the net's non-default rule, while the
+Via2 itself carries the rule. The root buffer's and the delay buffer's
+pins are reached by straight via stacks. Why the router leaves the rule
+off that step was not found.
+
+The trunk stage ``9_ctrunk`` no longer routes the trunk again. Where the
+check fails, ``flow/trunk_widen.py`` gives each narrow segment of the two
+trunk nets the rule's layer width in place, where the widened shape keeps
+the rule's spacing (0.42 um on Metal2) to every other shape on its layer:
+other nets' wires and vias, special wires, and the pins and obstructions
+of cells and macros. It decodes the wire, encodes it again with the rule
+on the widened segment, and stops unless the two decodings match except
+for that rule. The check must then pass on its output. On this layout it
+widened the one segment to 0.40 um, with the nearest other Metal2 shape
+1.14 um away, and ``check-trunk`` passes with every segment of both nets
+at 0.400 um. ``make check-trunk-widen-case`` shows the stage widening the
+narrow segment of the trunk check's own bad case, after which the check
+passes, and refusing a case with a signal wire 0.30 um beside the
+segment.
+
+Sign-off run 15 on the new final database (``make gated-signoff``, with
+``SIGNOFF_JOBS=6`` beside a ``make signoff`` from an empty folder) ends
+SIGNOFF PASS with 29 checks, with the figures of run 14 to the
+millivolt and picosecond: setup +0.047 ns (0.046925 against 0.046901),
+hold +0.013 ns, 131.65 mW, IR drop 1.032 % and 0.972 %. The ten worst
+setup and hold paths are those of section 6. Its release run
+(``signoff run signoff/tdec_gated.toml --release``, output
+``build/signoff/tdec_gated-release``) ends SIGNOFF PASS with 30 checks.
+
+Every own check passes on run 15's database and files except
+``check-em``: trunk, scan (8 chains of 1,611 and 1,612 cells, 12,890 scan
+cells, 3,480 shift cycles), BIST and TAP (12 results), ``bist_fault`` on
+the final netlist from four starts, the row checker's bench on the final
+netlist from four starts (workload, config, slow_equalizer, weight),
+four-state reset (1,500 cycles, 0 unknown control samples), latencies
+(336.5 positions, 18,656 + 828 cycles), floorplan, taps and gates, the
+proofs of mutants 103 and 105, the current density's stand-in, the
+stricter antenna deck (4 gate shapes over 200, none over 220, worst
+200.60) and the kit's extra DRC rules (``signoff run
+signoff/tdec_gated-extra-rules.toml --only drc``, PASS in 3,848 s).
+``check-em`` reads 80.6 % of the DC limit on Metal1 in a 0.26 um ``VDD``
+piece at (1607.0, 1761.8) um, 18 pieces over 60 %, all at cells' pin
+joints, as in run 14: the cause of the current-density row, so the row
+stays.
+
+The hand-off views were then built from run 15's database and files
+(``make gated-views``, ``build/tdec_gated/views``). The models agree with
+flat timing within 10 ps at both corners (worst 6.99 ps at the slow
+corner and 4.15 ps at the fast one), the trial route to the abstract is
+clean, every SPEF is within 0.1 % of the wire capacitance that sign-off
+timed, the four mode constraints match sign-off's, and the pin table
+equals release 1.2's own table in the Procyon-TDEC Integration Notes,
+section 11. The pin table check now takes the name of a table
+(``--marker``), so that release 1.2's positions are compared with their
+own table and not with release 1.0's.
+
+8 Open
 ======
 
-- ``check-trunk`` fails on one 0.20 um Metal2 segment of the clock
-  trunk, so release 1.2 is not signed off.
-- The hand-off views were not built (Procyon-TDEC Integration Notes,
-  section 11).
-- ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 was not
-  run end to end, and its time is not recorded.
-- The kit's extra DRC rules on the final GDS have no recorded result.
+- ``check-em`` fails from the pin-joint cause of the current-density
+  row, which stays, so release 1.2 is signed off, but not in full while
+  that row stands.
+- ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 is given
+  in the README with its time.

@@ -61,7 +61,7 @@ tdec_gated,hold_slack_ns,0.012651
 tdec_gated,max_delays_ns,7.299
 tdec_gated,period_ns,7.299
 tdec_gated,power_mw,131.654
-tdec_gated,setup_slack_ns,0.046901
+tdec_gated,setup_slack_ns,0.046925
 tdec_gated,synth_cells,120289
 tdec_gated,timed_endpoints,117122
 tdec_gated,wire_length_um,6.34958e+06
