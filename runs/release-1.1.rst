@@ -423,6 +423,13 @@ control samples), latencies (336.5 positions, 18,656 + 828 cycles), the
 floorplan and tap check, the proofs of mutants 103 and 105 on the patched
 copy, the stricter antenna deck (10 gate shapes over 200, 0 over 220,
 worst 210.26) and the kit's extra DRC rules on the final GDS (2,748 s).
+That antenna run named its gates from release 1.0's DEF and wrote into
+release 1.0's check folder, since the check target did not name
+``ANTENNA_DEF`` and ``ANTENNA_DIR``. Run again later with release 1.1's
+DEF and folder (``build/checks-eco1/antenna_strict``), it gives the same
+10 gate shapes on the same instances, worst 210.26. Likewise the trial
+route of its views had read release 1.0's abstract; with release 1.1's
+own abstract it is clean.
 ``check-em`` reads 27 pieces over 60 % of the DC limit on Metal1, worst
 91.2 % at (2484.0, 60.2) um, the pin joints of release 1.0, and the
 stand-in passes at 1.25 times 162.70 mW, so the ``current_density`` row
