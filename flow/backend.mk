@@ -156,11 +156,24 @@ SIGNOFF_CHECKS_JOBS ?= 3
 
 # Release 1.2 needs only release 1.1's patched sources, so its flow and
 # sign-off run beside releases 1.0 and 1.1 from the start.
+#
+# Memory: a sign-off run holds about 7 to 8 GB in its own process beside
+# its tools, and a run of the extra DRC rules at 3 jobs about 11 to 14 GB.
+# With two of each, the ECO stage and the checks side by side, the first
+# make signoff with release 1.2 filled the machine's 47 GB and the kernel
+# killed both sign-off runs and the ECO's router. So under make signoff
+# each recipe runs its sign-off run under one lock and its extra DRC run
+# under another: one of each at a time, while the flows, the ECO and the
+# own checks go on beside them. Outside make signoff the locks are empty.
+SIGNOFF_LOCK   ?=
+EXTRA_DRC_LOCK ?=
+SIGNOFF_LOCKS   = SIGNOFF_LOCK='flock build/locks/signoff-run' EXTRA_DRC_LOCK='flock build/locks/extra-drc'
+
 signoff:
-	@mkdir -p build
+	@mkdir -p build/locks
 	rc=0; \
-	$(MAKE) gated-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_BESIDE_ECO) > build/signoff-gated.log 2>&1 & gated=$$!; \
-	$(MAKE) signoff-releases || rc=1; \
+	$(MAKE) gated-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_BESIDE_ECO) $(SIGNOFF_LOCKS) > build/signoff-gated.log 2>&1 & gated=$$!; \
+	$(MAKE) signoff-releases $(SIGNOFF_LOCKS) || rc=1; \
 	wait $$gated || { tail -n 30 build/signoff-gated.log; echo "FAIL: release 1.2, see build/signoff-gated.log"; rc=1; }; \
 	tail -n 8 build/signoff-gated.log; \
 	exit $$rc
@@ -168,9 +181,9 @@ signoff:
 signoff-releases: $(BUILD)/10_final.gds
 	@mkdir -p $(CHECKS)
 	rc=0; \
-	signoff run $(EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_OUT) > $(CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	$(EXTRA_DRC_LOCK) signoff run $(EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_OUT) > $(CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
 	$(MAKE) eco1-gds > $(CHECKS)/eco1_gds.log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS_BESIDE_ECO) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || rc=1; \
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CFG) --record -j $(SIGNOFF_JOBS_BESIDE_ECO) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) signoff-checks || rc=1; \
 	$(MAKE) -k path-tables layout-picture || rc=1; \
 	wait $$drc || rc=1; \

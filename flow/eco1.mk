@@ -194,8 +194,8 @@ ECO_CHECK_VARS    = CHECKS=$(ECO_CHECKS) SIGNOFF_CFG=$(ECO_CFG) SIGNOFF_OUT=$(EC
 eco1-signoff: $(ECO_BUILD)/12_final.gds
 	@mkdir -p $(ECO_CHECKS)
 	rc=0; \
-	signoff run $(ECO_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(ECO_EXTRA_DRC_OUT) > $(ECO_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
-	signoff run $(ECO_CFG) --record -j $(SIGNOFF_JOBS) --out $(ECO_OUT) 2>&1 | tee $(ECO_CHECKS)/signoff.log || rc=1; \
+	$(EXTRA_DRC_LOCK) signoff run $(ECO_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(ECO_EXTRA_DRC_OUT) > $(ECO_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	$(SIGNOFF_LOCK) signoff run $(ECO_CFG) --record -j $(SIGNOFF_JOBS) --out $(ECO_OUT) 2>&1 | tee $(ECO_CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k eco1-checks || rc=1; \
 	$(MAKE) -k path-tables PATHS_SIGNOFF=$(ECO_OUT) BUILD=$(ECO_BUILD) || rc=1; \
 	$(MAKE) -k eco1-pictures || rc=1; \

@@ -162,8 +162,8 @@ GATED_CHECK_VARS    = $(GATED_VARS) XPROP_DESIGN=$(ECO_SRC)/design.json \
 gated-signoff: gated-gds
 	@mkdir -p $(GATED_CHECKS)
 	rc=0; \
-	signoff run $(GATED_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(GATED_EXTRA_DRC_OUT) > $(GATED_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
-	signoff run $(GATED_CFG) --record -j $(SIGNOFF_JOBS) --out $(GATED_OUT) 2>&1 | tee $(GATED_CHECKS)/signoff.log || rc=1; \
+	$(EXTRA_DRC_LOCK) signoff run $(GATED_EXTRA_DRC_CFG) --only drc -j $(EXTRA_DRC_JOBS) --out $(GATED_EXTRA_DRC_OUT) > $(GATED_CHECKS)/extra_drc.log 2>&1 & drc=$$!; \
+	$(SIGNOFF_LOCK) signoff run $(GATED_CFG) --record -j $(SIGNOFF_JOBS) --out $(GATED_OUT) 2>&1 | tee $(GATED_CHECKS)/signoff.log || rc=1; \
 	$(MAKE) -k gated-checks || rc=1; \
 	$(MAKE) -k $(GATED_CHECK_VARS) path-tables PATHS_SIGNOFF=$(GATED_OUT) layout-picture macro-lead || rc=1; \
 	wait $$drc || rc=1; \
