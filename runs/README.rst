@@ -44,6 +44,10 @@ gated-2      6adbf16  global route, stopped           -1.33       -34.95       -
                                                                                                              wire length +22 %
 gated-3      6adbf16  GDS, sign-off runs 12 to 15     +0.047      0            +0.013  0                0    53.2 %, 131.65 mW,
                       (14 and 15 PASS), release run                                                          trunk widened (run 15)
+chain-1      6adbf16  make signoff from empty, both   n/r         n/r          n/r     n/r              n/r  out of memory after the
+                      flows to GDS, stopped                                                                  flows (47.8 GB)
+chain-2      6adbf16  make signoff under locks from   +0.047      0            +0.013  0                0    figures of sign-off runs
+                      chain-1's flows, three PASS                                                            8, 11 and 15; 37.4 GB peak
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -59,4 +63,7 @@ that commit also passes. Runs gated-1 to gated-3 are release 1.2's
 implementations, whose record is run release-1.2's; the figures of gated-1
 and gated-2 are the flow's own at global route, and gated-3's are those of
 sign-off runs 14 and 15, which differ only in the trunk stage's one widened
-segment.
+segment. Runs chain-1 and chain-2 are the ``make signoff`` chains of all three
+releases (record of run release-1.2, section 8); chain-2's figures are
+release 1.2's, and those of releases 1.0 and 1.1 equal sign-off runs 8
+and 11.

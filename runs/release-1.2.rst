@@ -464,11 +464,84 @@ section 11. The pin table check now takes the name of a table
 (``--marker``), so that release 1.2's positions are compared with their
 own table and not with release 1.0's.
 
-8 Open
+8 ``make signoff`` from an Empty Folder, Runs chain-1 and chain-2
+=================================================================
+
+Run chain-1 was one ``make signoff`` in a fresh clone at commit 959bee1
+with an empty build folder, on a new machine of 15 cores and 47 GB
+without swap. It started at 06:01:36 UTC; CI ran beside it for its first
+12 minutes. The two flows ran side by side at eight threads each.
+Release 1.0 reached its GDS at 07:36 (1 h 35 min) and release 1.2 at
+07:46 (1 h 45 min); release 1.2's trunk stage widened the same Metal2
+segment as in section 7, after which the trunk check passed.
+
+Then release 1.0's sign-off run, its extra-rules DRC run, release 1.1's
+ECO stages, release 1.2's sign-off run and its extra-rules DRC run all
+ran side by side, with the own checks' gate-level builds. The kernel's
+out-of-memory killer ended release 1.0's sign-off run at 07:52:46, release
+1.2's at 07:56:13 and the ECO's router at 08:09:18. Its reports give
+47.8 GB resident at each kill. At the first: the two sign-off processes
+7.9 and 6.9 GB, the ECO's router 5.7 GB, the two extra-rules DRC runs
+about 3 GB each in their own processes, five KLayout jobs of 1.3 to 4.4
+GB, and the own checks' compilers. The checks that read the sign-off runs' files
+then failed for want of them, and the proof of mutant 26 did not finish
+in its 900 s under a load average that reached 33. Release 1.0's extra-rules DRC
+run passed (3,928 s). The chain was stopped at 08:44 and has no verdict
+or total time.
+
+A dry run of ``make signoff-releases`` in the working checkout, which
+executes the recipes that call ``make``, then ran release 1.0's sign-off
+run on the same database from 08:49 to 09:05: SIGNOFF PASS with 29
+checks, with every figure written to ``runs/signoff.csv`` equal to sign-off
+run 8's.
+
+The fix is in the schedule, not in any stage (commit dfbed86). Under
+``make signoff``, each sign-off run takes one lock and each extra-rules
+DRC run another (``flock``, ``build/locks/``), so one of each runs at a
+time, while the flows, the ECO stages and the own checks go on beside
+them. Outside ``make signoff`` the locks are empty and the targets run as
+before.
+
+Run chain-2 was one ``make signoff`` under the locks at commit dfbed86, in
+chain-1's clone and build folder, started at 09:15:44 with chain-1's
+flows built. Their content stamps held, so it began with the sign-off
+runs and release 1.1's ECO stages. The machine's memory in use, sampled
+every 15 s, peaked at 37.4 GB of 47 GB, and no process was killed. The
+runs followed one another as follows.
+
+======================================  ==============  ===============================
+Run                                     Time (UTC)      Result
+======================================  ==============  ===============================
+Release 1.0 sign-off (``--record``)     09:15 to 09:36  SIGNOFF PASS
+Release 1.2 sign-off (``--record``)     09:36 to 10:04  SIGNOFF PASS
+Release 1.1 ECO stages to GDS           09:15 to 10:24  built, 0 DRC violations
+Release 1.1 sign-off (``--record``)     10:24 to 10:42  SIGNOFF PASS
+Extra DRC rules, release 1.0            09:15 to 10:07  PASS, 3,064 s
+Extra DRC rules, release 1.2            10:07 to 10:56  PASS, 2,934 s
+Extra DRC rules, release 1.1            10:56 to 11:40  PASS, 2,610 s
+======================================  ==============  ===============================
+
+The three sign-off runs pass 28, 28 and 29 checks: in that clone's
+folder the lock comparison has no lock beside it and is not applicable,
+where the working checkout's runs pass 29, 29 and 30. The figures that
+they wrote to ``runs/signoff.csv`` equal those of sign-off runs 8, 11 and
+15 in every line. Every own check passes on each release but ``check-em``,
+which fails from the pin-joint cause at 90.9 % (release 1.0) and 80.6 %
+(release 1.2) and 91.2 % (release 1.1), as in their sign-off runs; the proof of mutant 26 ends in 158 s. The chain ended at
+11:39:36, 2 h 23 min 52 s after it started, with exit status 2 from
+``check-em`` alone.
+
+One chain under the locks from an empty folder has not been run. Its
+time is estimated at about 4 h 10 min: chain-1's 1 h 45 min to both GDS,
+which ran without the locks and before any sign-off run, and chain-2's 2
+h 24 min from there. This sum was not measured as one run.
+
+9 Open
 ======
 
 - ``check-em`` fails from the pin-joint cause of the current-density
   row, which stays, so release 1.2 is signed off, but not in full while
   that row stands.
-- ``make signoff`` with release 1.2 beside releases 1.0 and 1.1 is given
-  in the README with its time.
+- ``make signoff`` under the locks has not run as one chain from an
+  empty folder; its time (about 4 h 10 min) is the sum of runs chain-1
+  and chain-2.
