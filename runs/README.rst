@@ -48,6 +48,8 @@ chain-1      6adbf16  make signoff from empty, both   n/r         n/r          n
                       flows to GDS, stopped                                                                  flows (47.8 GB)
 chain-2      6adbf16  make signoff under locks from   +0.047      0            +0.013  0                0    figures of sign-off runs
                       chain-1's flows, three PASS                                                            8, 11 and 15; 37.4 GB peak
+chain-3      6adbf16  make signoff from empty under   +0.047      0            +0.013  0                0    figures of sign-off runs
+                      locks, three PASS, 3 h 35 min                                                          8, 11 and 15; 38.0 GB peak
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -63,7 +65,8 @@ that commit also passes. Runs gated-1 to gated-3 are release 1.2's
 implementations, whose record is run release-1.2's; the figures of gated-1
 and gated-2 are the flow's own at global route, and gated-3's are those of
 sign-off runs 14 and 15, which differ only in the trunk stage's one widened
-segment. Runs chain-1 and chain-2 are the ``make signoff`` chains of all three
-releases (record of run release-1.2, section 8); chain-2's figures are
-release 1.2's, and those of releases 1.0 and 1.1 equal sign-off runs 8
+segment. Runs chain-1 to chain-3 are the ``make signoff`` chains of all three
+releases (record of run release-1.2, section 8), chain-3 the one from an
+empty folder under the locks at commit f3f6b9e; the figures of chain-2 and
+chain-3 are release 1.2's, and those of releases 1.0 and 1.1 equal sign-off runs 8
 and 11.

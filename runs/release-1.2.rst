@@ -464,8 +464,8 @@ section 11. The pin table check now takes the name of a table
 (``--marker``), so that release 1.2's positions are compared with their
 own table and not with release 1.0's.
 
-8 ``make signoff`` from an Empty Folder, Runs chain-1 and chain-2
-=================================================================
+8 ``make signoff`` from an Empty Folder, Runs chain-1 to chain-3
+================================================================
 
 Run chain-1 was one ``make signoff`` in a fresh clone at commit 959bee1
 with an empty build folder, on a new machine of 15 cores and 47 GB
@@ -531,10 +531,47 @@ which fails from the pin-joint cause at 90.9 % (release 1.0) and 80.6 %
 11:39:36, 2 h 23 min 52 s after it started, with exit status 2 from
 ``check-em`` alone.
 
-One chain under the locks from an empty folder has not been run. Its
-time is estimated at about 4 h 10 min: chain-1's 1 h 45 min to both GDS,
-which ran without the locks and before any sign-off run, and chain-2's 2
-h 24 min from there. This sum was not measured as one run.
+Run chain-3 was one ``make signoff`` under the locks at commit f3f6b9e,
+in a fresh clone with an empty build folder of its own, on the same
+machine with nothing else running. The clone lay beside the working
+checkout, so the sign-off runs' lock comparison applied. It started at
+11:53:21 UTC with a clean environment (``env -i`` with ``PATH``,
+``HOME``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``). The machine's
+memory in use, sampled every 15 s, peaked at 38.0 GB of 47 GB (13:43,
+during release 1.2's sign-off run), and no process was killed. The times
+of the sign-off runs are those of the first and last files in their
+folders.
+
+======================================  ==============  ===============================
+Run                                     Time (UTC)      Result
+======================================  ==============  ===============================
+Release 1.0 flow to GDS                 11:53 to 13:09  built
+Release 1.2 flow to GDS                 11:53 to 13:18  built, one trunk segment widened
+Release 1.0 sign-off (``--record``)     13:09 to 13:31  SIGNOFF PASS, 29 checks
+Release 1.2 sign-off (``--record``)     13:31 to 13:54  SIGNOFF PASS, 29 checks
+Release 1.1 ECO stages to GDS           13:09 to 14:15  built, 0 DRC violations
+Release 1.1 sign-off (``--record``)     14:15 to 14:31  SIGNOFF PASS, 30 checks
+Extra DRC rules, release 1.0            13:09 to 13:58  PASS, 2,907 s
+Extra DRC rules, release 1.2            13:58 to 14:43  PASS, 2,724 s
+Extra DRC rules, release 1.1            14:43 to 15:28  PASS, 2,723 s
+======================================  ==============  ===============================
+
+Release 1.2's trunk stage widened the same Metal2 segment of
+``clock_trunk30398`` as in section 7, from 0.20 to 0.40 um, after which
+the trunk check passed. The figures that the three sign-off runs wrote to
+``runs/signoff.csv`` equal those of sign-off runs 8, 11 and 15 in every
+line, and the clone's checkout was unchanged at the end. Every own check
+passes on each release but ``check-em``, which fails from the pin-joint
+cause at 90.9 % (release 1.0, 26 pieces over 60 %), 80.6 % (release 1.2,
+18 pieces) and 91.2 % (release 1.1, 27 pieces), as in their sign-off
+runs, while ``check-em-grid`` passes on all three (27.6 % on release
+1.2). The proof of mutant 26 ends in 154 s.
+
+The chain ended at 15:28:45, 3 h 35 min 24 s after it started, with exit
+status 2 from ``check-em`` alone. This is the measured time of ``make
+signoff`` from an empty folder on 15 cores; the estimate of about 4 h 10
+min from runs chain-1 and chain-2 was longer, since chain-1's flows ran
+beside CI and without the locks.
 
 9 Open
 ======
@@ -542,6 +579,3 @@ h 24 min from there. This sum was not measured as one run.
 - ``check-em`` fails from the pin-joint cause of the current-density
   row, which stays, so release 1.2 is signed off, but not in full while
   that row stands.
-- ``make signoff`` under the locks has not run as one chain from an
-  empty folder; its time (about 4 h 10 min) is the sum of runs chain-1
-  and chain-2.
