@@ -171,6 +171,10 @@ words never wait.
 
 ``in_ready`` is low exactly in the cycles in which both registers hold a
 word. It is also low during a reset (section 9) and a BIST run (section 8.1).
+Under the obligations of section 7, ``in_ready`` is low for at most 7
+consecutive cycles outside a reset and a BIST run, so every sync word is
+judged at most 8 cycles after its handshake, within the 15 cycles of
+section 6.
 
 4 Acceptance Rules
 ==================
@@ -183,7 +187,8 @@ word's own bits, and the first row whose condition holds applies.
 Word           Condition                               Outcome
 =============  ======================================  =========================================
 Configuration  Always                                  The register at bits 27:24 is written.
-                                                       Addresses 3 to 15 are ignored. The value
+                                                       Addresses 4 to 15 are ignored, and
+                                                       address 3 in release 1.0. The value
                                                        applies to every word accepted after it.
 
 Pass-0 sync    Channel c enabled and buffer (c, b)     The descriptor of (c, b) is written,
@@ -275,9 +280,10 @@ number s was accepted. The byte whose last dibit is data symbol i of that
 segment leaves in cycle t0 + D + i, with D = 18,656. Symbol i closes a byte
 when (s + i div 12) mod 4 = 3, so a segment sends 204 bytes when s mod 4 is
 0, 1 or 2, and 216 when it is 3. ``out_first[c]`` is high with the first
-byte that the segment actually sends. This timing holds when the sync word
-is judged within 15 cycles of its handshake (section 3). A longer wait
-moves the segment's bytes, its retirement and its overrun check later.
+byte that the segment actually sends, and low in every other cycle. This
+timing holds when the sync word is judged within 15 cycles of its handshake
+(section 3). A longer wait moves the segment's bytes, its retirement and its
+overrun check later.
 
 The first dibits of a byte can come from the previous segment of the
 channel. Such a byte is sent only when the lane's previous scan was of field
@@ -289,10 +295,12 @@ channel was disabled.
 
 The packer does not wait for the decoder. It reads decision row 207 + m of
 the segment's buffer in cycle t0 + D - 4 + 24 m (m = 0 to 34). When the
-segment's last pass has not finished by cycle t0 + D - 4, ``overrun[c]`` is
-set, and the segment's bytes carry whatever decisions stand in the rows when
-they are read. The overrun flags are sticky and cleared only by
-``rst_n`` and by a BIST run.
+second window time of the segment's last job (Procyon-TDEC Specification,
+section 3.5) has not ended by cycle t0 + D - 6, ``overrun[c]`` is set in
+cycle t0 + D - 4, and the segment's bytes carry whatever decisions stand in
+the rows when they are read. That window time ends 33 cycles after the
+segment's last feedback word leaves. The overrun flags are sticky and
+cleared only by ``rst_n`` and by a BIST run.
 
 7 Equalizer Obligations
 =======================
@@ -419,9 +427,10 @@ word is a sync error.
 ``trst_n`` is asserted asynchronously and puts the TAP into Test-Logic-Reset.
 It selects IDCODE, drives ``tdo`` low, clears the BIST request and clears the
 status synchronizers. Clearing the request is not a rising edge, so it
-neither starts nor stops a run. The ``clk`` domain does not see ``trst_n``.
-Traffic continues, and a BIST run continues and its status is readable again
-two ``tck`` cycles after the release.
+neither starts nor stops a run. A request that ``trst_n`` clears starts a
+run only if a rising edge of ``clk`` found it high. The ``clk`` domain does
+not see ``trst_n``. Traffic continues, and a BIST run continues and its
+status is readable again two ``tck`` cycles after the release.
 
 The first rising edge of ``tck`` after the release samples ``tms`` like any
 other edge. With ``tms`` low the controller moves to Run-Test/Idle, and a DR
@@ -592,11 +601,13 @@ Update-DR that wrote the request. The fail bits are final when done is set,
 and they and done are held until the next start or ``rst_n``. The effect of
 a run on traffic is given in section 8.1.
 
-A rising edge of the request during a run is ignored. A second run needs
-the request to be written to 0 and then to 1 again. A request that is
-already high when ``rst_n`` is released starts no run, and neither does a
-rising edge that reaches ``clk`` in the first three cycles after the
-release. A new run then needs the same 0 and 1 writes.
+A rising edge of the request is ignored unless cycle 0 of the new run would
+come after cycle 5,128 of the run in progress. A second run needs the
+request to be written to 0 and then to 1 again. Cycle 0 begins at the sixth
+rising edge of ``clk`` that finds ``rst_n`` high at the earliest. A request
+that is already high when ``rst_n`` is released, or whose rising edge would
+start a run earlier, starts none. A new run then needs the same 0 and 1
+writes.
 
 A ``rst_n`` during a run removes ``A_BIST_EN`` and ``A_BIST_MEN`` in the
 same cycle, so the mode-change rule of the macros is not met and the

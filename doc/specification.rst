@@ -331,7 +331,9 @@ start_equal[p]     1 unless the other buffer of the channel holds segment
 All passes, the decision writes and the output packer of that segment use
 the descriptor, so a configuration change never reaches a segment in flight.
 Window 0 of pass p starts from equal metrics when start_equal[p] is set.
-Every other window continues from the state saved by its own stream.
+When segment s - 1 retires before it finishes pass p, window 0 of pass p
+starts from the last state that the stream saved. Every other window
+continues from the state saved by its own stream.
 
 The descriptor is cleared when the packer has scanned the segment, which
 happens at a fixed time, D + 828 cycles after its pass-0 sync. A segment
