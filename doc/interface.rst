@@ -530,10 +530,18 @@ Bits     Field        Meaning
 7:4      overrun      Bit c is the overrun flag of channel c
 =======  ===========  ===================================================
 
-The running, done and error bits are synchronized into ``tck`` by two
+The status and error bits are synchronized into ``tck`` by two
 flip-flops, so a capture shows them two to three ``tck`` cycles late. The
-fail bits are captured only while the synchronized done is set, because
-they are stable only then.
+status crosses as two bits, done and started, where started is set by the
+first start after ``rst_n``. A capture reads running while started is set
+and done is clear. No ``clk`` edge changes both bits, so from the first
+start to the next ``rst_n`` every capture reads exactly one of running and
+done. The fail bits take a run's result in the cycle in which done is set
+and keep it until the next run ends, and they are captured only while the
+synchronized done is set. In releases 1.0 and 1.1 running and done cross
+apart and change in the same cycle at the start and the end of a run, so a
+capture in that window can read both or neither, and the fail bits clear at
+a start.
 
 10.3 Macro Numbering
 --------------------
@@ -614,5 +622,6 @@ same cycle, so the mode-change rule of the macros is not met and the
 contents of the group under test are undefined afterwards. The macros of a
 group that has finished keep the zeros of the last March element, because
 their ``A_BIST_MEN`` is already low. A BIST status capture in the cycles in
-which a new run starts or ``rst_n`` clears the status can show a mixture of
-old and cleared fail bits.
+which ``rst_n`` clears the status can show a mixture of old and cleared
+bits, running among them after a completed run. In releases 1.0 and 1.1 the
+same holds for the cycles in which a new run starts.

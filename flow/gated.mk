@@ -2,13 +2,15 @@
 # gated.mk  Release 1.2: release 1.1's RTL with clock gating, implemented anew
 # ============================================================================
 
-# Release 1.2 synthesizes release 1.1's patched copy (flow/eco1.mk) with
-# clock gates inserted, and takes it through release 1.0's stages on an
-# outline of its own, in a build folder of its own. Releases 1.0 and 1.1
-# keep their settings: the gating settings join a stage's stamp only where
-# they are set.
+# Release 1.2 synthesizes release 1.1's sources with its own patches in
+# gated/ and with clock gates inserted, and takes them through release 1.0's
+# stages on an outline of its own, in a build folder of its own. Releases
+# 1.0 and 1.1 keep their settings: the gating settings join a stage's stamp
+# only where they are set.
 GATED_NAME   = $(DESIGN)_gated
 GATED_BUILD  = build/$(GATED_NAME)
+GATED_SRC    = $(GATED_BUILD)/src
+GATED_PATCHES = $(sort $(wildcard gated/*.patch))
 GATED_CFG    = signoff/$(GATED_NAME).toml
 GATED_OUT    = build/signoff/$(GATED_NAME)
 GATED_CHECKS = build/checks-gated
@@ -39,7 +41,7 @@ GATED_CLOCK_TREE_CELLS     = sg13g2_buf_4 sg13g2_buf_2
 # which release 1.0 passed on its way down.
 GATED_PLACE_OVERFLOW = 0.11
 
-GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
+GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(GATED_SRC)/design.json \
              CLOCK_GATING=1 CLOCK_GATING_KEEP=flow/gating_keep.tsv CLOCK_GATING_MIN_SIZE=$(GATED_MIN_SIZE) \
              AREA_GROWTH=$(GATED_AREA_GROWTH) CORE_WIDTH=$(GATED_CORE_WIDTH) CORE_HEIGHT=$(GATED_CORE_HEIGHT) \
              CLOCK_TREE_ROOT_CELL=$(GATED_CLOCK_TREE_ROOT_CELL) CLOCK_TREE_CELLS='$(GATED_CLOCK_TREE_CELLS)' \
@@ -48,9 +50,31 @@ GATED_VARS = BUILD=$(GATED_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json \
              FLOORPLAN_REGISTER_NAMES=$(GATED_BUILD)/register_names.txt \
              SIGNOFF_CFG=$(GATED_CFG) SIGNOFF_OUT=$(GATED_OUT) CHECKS=$(GATED_CHECKS)
 
-.PHONY: gated-synth gated-place gated-gds gated-early-equiv gated-netlist-db gated-ci-flow
+.PHONY: gated-src gated-synth gated-place gated-gds gated-early-equiv gated-netlist-db gated-ci-flow
 
-gated-synth: $(ECO_SRC)/design.json
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+$(GATED_BUILD)/stamps/src: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GATED_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,)
+
+$(GATED_SRC)/design.json: $(GATED_BUILD)/stamps/src
+	rm -rf $(GATED_SRC)
+	mkdir -p $(GATED_SRC)
+	cp -r rtl tb model design.json $(GATED_SRC)/
+	for patch in $(ECO_PATCHES) $(GATED_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -s -d $(GATED_SRC) < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_design.py $(GATED_SRC)
+
+gated-src: $(GATED_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+gated-synth: $(GATED_SRC)/design.json
 	$(MAKE) $(GATED_VARS) $(GATED_BUILD)/1_synth_named.v
 
 gated-place: gated-synth
@@ -81,7 +105,7 @@ gated-ci-flow: gated-synth
 	$(MAKE) $(GATED_VARS) ci-flow CI_EARLY_OUT=build/ci-early-gated
 
 # Any other target of the flow on release 1.2: make gated-do-TARGET
-gated-do-%: $(ECO_SRC)/design.json
+gated-do-%: $(GATED_SRC)/design.json
 	$(MAKE) $(GATED_VARS) $*
 
 # ----------------------------------------------------------------------------
@@ -148,7 +172,7 @@ GATED_EXTRA_DRC_OUT = build/signoff-extra/$(GATED_NAME)
 # Every input is named, since a make that runs this one exports release
 # 1.0's paths, which a conditional assignment would keep (sign-off run 12's
 # first checks read release 1.0's netlist and currents that way)
-GATED_CHECK_VARS    = $(GATED_VARS) XPROP_DESIGN=$(ECO_SRC)/design.json \
+GATED_CHECK_VARS    = $(GATED_VARS) XPROP_DESIGN=$(GATED_SRC)/design.json \
                       SCAN_NETLIST=$(GATED_BUILD)/10_final.v BIST_NETLIST=$(GATED_BUILD)/10_final.v \
                       EM_DB=$(GATED_BUILD)/10_final.odb TRUNK_DB=$(GATED_BUILD)/10_final.odb \
                       ANTENNA_GDS=$(GATED_BUILD)/10_final.gds ANTENNA_DEF=$(GATED_BUILD)/10_final.def \
@@ -174,11 +198,11 @@ gated-signoff: gated-gds
 
 # The own checks of release 1.1 on release 1.2's layout, netlist and
 # sign-off run, the floorplan check with release 1.2's outline, and the
-# mutant proofs on the patched copy, whose RTL release 1.2 shares
+# mutant proofs on release 1.2's patched copy
 gated-checks:
 	$(MAKE) -k -j $(SIGNOFF_CHECKS_JOBS) $(GATED_CHECK_VARS) check-floorplan-final check-xprop check-scan check-em \
-	  check-em-grid check-trunk check-latency check-bist check-bist-fault check-antenna-strict metal-density \
-	  check-mutant-103 check-mutant-105 MUTANT_DESIGN=$(ECO_SRC)/design.json MUTANT_ROOT=$(ECO_SRC) \
+	  check-em-grid check-trunk check-latency check-bist check-bist-fault check-bist-status check-antenna-strict \
+	  metal-density check-mutant-103 check-mutant-105 MUTANT_DESIGN=$(GATED_SRC)/design.json MUTANT_ROOT=$(GATED_SRC) \
 	  MUTANT_PROOFS=$(GATED_CHECKS)/mutants gated-check-rows
 
 # The row checker's bench on the final netlist, from four starts
@@ -267,3 +291,40 @@ $(BUILD)/9_ctrunk.odb: $(BUILD)/stamps/9_ctrunk
 	  mv $@.tmp $@; \
 	fi
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# BIST status crossing
+# ----------------------------------------------------------------------------
+
+# The status capture at every tck edge around three runs' starts and ends,
+# with one synchronizer bit a tck edge late in each, on release 1.2's RTL.
+# Release 1.1's RTL, whose status bits change together, must fail it.
+STATUS_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+STATUS_MODELS = tests/bist/models.sv $(STATUS_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(STATUS_KIT)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(STATUS_KIT)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+STATUS_OUT    = $(GATED_CHECKS)/bist_status
+
+define status_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps \
+	  --top-module bist_status_tb --Mdir $(2)/obj -o bist_status_tb \
+	  $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json) \
+	  $(STATUS_MODELS) tb/bist_status_tb.sv > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	timeout 600 $(2)/obj/bist_status_tb > $(2)/run.log 2>&1 || { tail -20 $(2)/run.log; echo "FAIL: the status bench stopped"; exit 1; }
+	grep -E '^(RESULT|FAIL|BENCH)' $(2)/run.log
+endef
+
+.PHONY: check-bist-status check-bist-status-case
+
+check-bist-status: $(GATED_SRC)/design.json
+	$(call status_bench,$(GATED_SRC),$(STATUS_OUT))
+	! grep -q 'FAIL' $(STATUS_OUT)/run.log
+	test "$$(grep '^BENCH' $(STATUS_OUT)/run.log | tail -n 1)" = "BENCH PASS"
+
+check-bist-status-case: $(ECO_SRC)/design.json
+	$(call status_bench,$(ECO_SRC),$(STATUS_OUT)_case)
+	test "$$(grep '^BENCH' $(STATUS_OUT)_case/run.log | tail -n 1)" = "BENCH FAIL"
+	grep -q 'reads running 0 and done 0' $(STATUS_OUT)_case/run.log
+	grep -q 'reads running 1 and done 1' $(STATUS_OUT)_case/run.log
+	grep -q 'reads done with fail 0000, the last run gave 0010' $(STATUS_OUT)_case/run.log

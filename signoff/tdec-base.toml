@@ -26,3 +26,12 @@ top = "tdec_tb"
 files = ["tb/tdec_tb_pkg.sv", "tb/tdec_tb_equalizer.sv", "tb/tdec_tb_bytes.sv", "tb/tdec_tb_tap.sv",
          "tb/tdec_tb_fault.sv", "tb/tdec_tb.sv"]
 plusargs = ["+test=bist_fault"]
+
+# ----------------------------------------------------------------------------
+# BIST status crossing
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_active", "bist_done"]
+reason = "BIST running and done levels enter tck through the TAP's sync_2ff"

@@ -73,17 +73,12 @@ reason = "in scan test test_mode bypasses reset_sync, so the tester drives every
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts directly on the TAP registers and is released while tck is held"
+reason = "the IEEE 1149.1 TAP reset may be released with tck running, with the timing of tms, because in Test-Logic-Reset the falling-edge TAP registers (instruction, bist_request, tdo) already see their reset values at their inputs and the release reaches the rising-edge registers within the 7.299 ns bound, before the next rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_request_tck"]
 reason = "the BIST request level from the TAP enters clk through sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_active", "bist_done"]
-reason = "BIST running and done levels enter tck through the TAP's sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,14 +3,14 @@
 # ============================================================================
 
 # The same limits and sign-off set-up as releases 1.0 and 1.1. The design
-# is release 1.1's patched copy, synthesized with clock gates and placed
-# and routed anew on an outline of its own.
+# is release 1.1's patched copy with release 1.2's own patches, synthesized
+# with clock gates and placed and routed anew on an outline of its own.
 include = ["signoff/tdec.limits.toml", "signoff/tdec-common.toml"]
-design = "build/tdec_eco1/src/design.json"
+design = "build/tdec_gated/src/design.json"
 
 [vars]
 build = "build/tdec_gated"
-src = "build/tdec_eco1/src"
+src = "build/tdec_gated/src"
 layout = "10_final"
 
 [files]
@@ -65,3 +65,12 @@ max = 140
 [[goal]]
 figure = "die_area_um2"
 max = 5377582.224
+
+# ----------------------------------------------------------------------------
+# BIST status crossing
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_started", "bist_done"]
+reason = "BIST started and done levels enter tck through the TAP's sync_2ff, and no clk edge changes both"

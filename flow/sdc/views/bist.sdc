@@ -96,8 +96,11 @@ set_output_delay -clock tck -reference_pin $test_reference -clock_fall -min 0.0 
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n resets the TAP asynchronously while tck is held, so its paths get a
-# bound and no hold check.
+# trst_n may be released with tck running, with the timing of tms. In
+# Test-Logic-Reset the falling-edge TAP registers (instruction, bist_request,
+# tdo) already see their reset values at their inputs, and the release reaches
+# the rising-edge registers within this bound, before the next rising edge.
+# So its paths get a bound and no hold check.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
