@@ -292,7 +292,8 @@ recorded in run release-1.2.
      - Hold at the fast corner into the macro inputs in sign-off, and
        ``check-trunk``, which failed on a 0.20 um trunk segment after
        sign-off runs 13 and 14 and passes after sign-off run 15, whose
-       trunk stage draws that segment at the rule's width in place
+       trunk stage draws that segment at the rule's width in place. On
+       run gated-4's layout it passes with no segment widened
    * - G5
      - ``clockgate`` groups registers by enable net over the flat design,
        so one window-boundary enable can give one gate registers in both

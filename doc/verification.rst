@@ -1054,12 +1054,14 @@ depth 3 with 1,244 matched bits and mutant 105 at depth 1 with 4,913.
 6 Release 1.2
 =============
 
-Release 1.2 keeps the RTL, model and testbench of release 1.1 and adds
-clock gates at synthesis (Procyon-TDEC Specification, section 3.8). Its
-function is verified by release 1.1's main bench and extra benches, which
-are not changed for it. The mutants are drawn from the RTL, which holds
-none of the inserted gates, so the mutant check repeats release 1.1's
-draw and cannot show a fault of the gating. The gating is checked on the
+Release 1.2 keeps the model and testbench of release 1.1. Its RTL is
+release 1.1's with the BIST status crossing of the Procyon-TDEC
+Interface, section 10.2 (``gated/status.patch``, section 6.1), and clock
+gates are added at synthesis (Procyon-TDEC Specification, section 3.8).
+Its function is verified by release 1.1's main bench and extra benches,
+which are not changed for it. The mutants are drawn from the RTL, which
+holds none of the inserted gates, so the mutant check cannot show a fault
+of the gating. The gating is checked on the
 netlists by the checks given in the following table, against the rules of
 that section, with their results on release 1.2 (run release-1.2).
 
@@ -1077,27 +1079,29 @@ that section, with their results on release 1.2 (run release-1.2).
        synchronous clear left out of it, fails ``rtl``.
      - Pass on the first gated netlist of run gated-1 and, by ``make
        gated-early-equiv``, on the release netlist before placement
-       (``rtl`` 6 of 6, ``equiv`` 6 of 6), and in sign-off runs 12 to 15
+       (``rtl`` 6 of 6, ``equiv`` 6 of 6), and in sign-off runs 12 to 16
        on the final netlist
    * - ``gatesim`` of ``signoff run``
      - Every run of the main bench on the synthesized and the final
        gated netlists, from three random starts and from all ones
-     - Pass, 22 of 22 items, in sign-off runs 12 to 15
+     - Pass, 22 of 22 items, in sign-off runs 12 to 16
    * - ``check-scan``
      - The shift through every chain on the final netlist. A gate whose
        ``SCE`` is not on ``scan_en`` stops its registers in shift while
        its enable is low, and every chain through them is corrupted. A
        trace of the chains' connections does not show this, and a shift
        simulation does.
-     - Pass on the final netlists of sign-off runs 14 and 15: 8 chains,
-       12,890 cells, 3,480 shift cycles
+     - Pass on the final netlists of sign-off runs 14 and 15 (8 chains,
+       12,890 cells, 3,480 shift cycles) and 16 (12,907 cells, 3,484
+       shift cycles)
    * - Floorplan and scan check (``scripts/check_floorplan.py``)
      - Fails on a clock gate whose ``SCE`` is not ``scan_en`` and on an
        inserted gate whose registers lie in two strips. Its failing case
        (``make check-floorplan-gate-case``) ties the ``SCE`` of one gate
        low.
      - Pass in CI on the stitched database and on the final database
-       (246 gates, 232 inserted over 3,849 registers). The failing case
+       (246 gates, 232 inserted over 3,849 registers, and 247, 233 and
+       3,865 in run gated-4). The failing case
        fails as intended. The strip rule first failed five gates on the
        final database, whose registers carry their final names, and now
        maps them back to the synthesis names
@@ -1105,9 +1109,30 @@ that section, with their results on release 1.2 (run release-1.2).
      - The enable check of every gate and the paths of the ungated
        groups on tight paths, in every mode at the slow and fast corners,
        with the capture mode's timing among them
-     - Pass in sign-off runs 12 to 15 (78 of 78 items)
+     - Pass in sign-off runs 12 to 16 (78 of 78 items)
 
 Yosys's ``clockgate`` ties the ``SCE`` of each gate that it inserts low,
 and the synthesis script connects it to ``scan_en`` afterwards. The
 benches keep ``scan_en`` low, so a gate that this step missed shows only
 in ``check-scan`` and in the floorplan and scan check.
+
+6.1 BIST Status Crossing
+------------------------
+
+``make check-bist-status`` builds ``tb/bist_status_tb.sv`` with Verilator
+on release 1.2's RTL and runs three BIST runs. At every ``tck`` edge it
+takes the value that a Capture-DR of BIST_STATUS would take. In each run
+one first-stage bit of the TAP's status synchronizer takes its new value
+one ``tck`` edge after the other bit, held there by ``force``, as when
+that bit's input changes at the sampling edge and resolves to the old
+value. From the first capture that reads running, every capture must
+read exactly one of running and done, and every capture with done must
+read the fail bits of the last completed run. Mismatches forced into the
+compare set fail bits 4 in the first run and 15 and 0 in the second. The
+second and third runs are read with the instruction held at BIST_STATUS
+from the Update-DR that starts them, so that their starts are read too.
+
+It passes on release 1.2's RTL with 3,155 captures, none of them wrong.
+``make check-bist-status-case`` runs it on release 1.1's RTL, where it
+must fail with captures that read running and done both clear, both set,
+and done with the fail bits already cleared by a start, and it does.

@@ -2,7 +2,7 @@
 # trunk_widen.py  Trunk segments left at minimum width drawn at the rule's
 # ============================================================================
 
-# On release 1.2's layout the detailed router left one Metal2 segment of
+# On release 1.2's first layout the detailed router left one Metal2 segment of
 # the clock trunk at the layer's default width, 0.20 um: a 1.68 um step
 # from the Via2 under the 0.40 um Metal3 trunk to the Via1 onto the A pin of
 # clkbuf_0_clk, drawn without the net's non-default rule. Routing the port
@@ -10,13 +10,13 @@
 # drew the same step. Why the router leaves the rule off that step was not
 # found.
 #
-# This stage gives each such segment of the clk port net and the trunk net
+# The script gives each such segment of the clk port net and the trunk net
 # the rule's layer width, in place, where the widened shape keeps the rule's
 # spacing to every other shape on its layer (other nets' wires and vias,
 # special wires, pins and obstructions of the cells and macros). Nothing
 # else in the wire changes: the wire is decoded and encoded again, and the
-# two decodings must match except for the rule on the widened segments. The
-# stage fails where a segment cannot be widened, or where the wire holds an
+# two decodings must match except for the rule on the widened segments. It
+# fails where a segment cannot be widened, or where the wire holds an
 # opcode that it does not copy.
 #
 #   openroad -python flow/trunk_widen.py IN.odb OUT.odb   (IN may be a DEF test case)

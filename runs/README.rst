@@ -50,6 +50,10 @@ chain-2      6adbf16  make signoff under locks from   +0.047      0            +
                       chain-1's flows, three PASS                                                            8, 11 and 15; 37.4 GB peak
 chain-3      6adbf16  make signoff from empty under   +0.047      0            +0.013  0                0    figures of sign-off runs
                       locks, three PASS, 3 h 35 min                                                          8, 11 and 15; 38.0 GB peak
+gated-4      c7df97b  GDS, sign-off run 16 (PASS),    +0.039      0            +0.022  0                0    53.0 %, 131.03 mW,
+                      BIST status crossing                                                                   trunk at width
+chain-4      c7df97b  make signoff from both flows    +0.039      0            +0.022  0                0    figures of sign-off runs
+                      under locks, three PASS                                                                8, 11 and 16; 39.3 GiB peak
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -69,4 +73,6 @@ segment. Runs chain-1 to chain-3 are the ``make signoff`` chains of all three
 releases (record of run release-1.2, section 8), chain-3 the one from an
 empty folder under the locks at commit f3f6b9e; the figures of chain-2 and
 chain-3 are release 1.2's, and those of releases 1.0 and 1.1 equal sign-off runs 8
-and 11.
+and 11. Run gated-4 is release 1.2 placed and routed anew with the BIST status
+crossing of ``gated/``, and its figures are those of sign-off run 16, made in run
+chain-4, whose record is run gated-4's.
