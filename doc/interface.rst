@@ -552,7 +552,7 @@ In releases 1.0 and 1.1 running and done cross apart and change in the
 same cycle at the start and the end of a run, so a capture in that window
 can read both or neither. The fail bits clear at a start, and ``rst_n``
 clears them while the synchronized done can still be set, so a capture in
-the two ``tck`` cycles after ``rst_n`` can read done with the fail bits
+the three ``tck`` cycles after ``rst_n`` can read done with the fail bits
 clear.
 
 10.3 Macro Numbering

@@ -39,4 +39,4 @@ reason = "BIST running and done levels enter tck through the TAP's sync_2ff"
 [[crossing]]
 scheme = "qualified"
 from = ["bist_fail*"]
-reason = "the fail bits are held while done is high and are captured only under the synchronized done; rst_n clears them with done, so a capture in the two tck cycles after rst_n can read done with the fail bits clear (Procyon-TDEC Interface, section 10.2)"
+reason = "the fail bits are held while done is high and are captured only under the synchronized done; rst_n clears them with done, so a capture in the three tck cycles after rst_n can read done with the fail bits clear (Procyon-TDEC Interface, section 10.2)"
