@@ -58,6 +58,8 @@ gated-5      3803aa3  GDS, sign-off run 19 (PASS),    +0.058      0            +
                       status under rst_n                                                                     net split, trunk widened
 chain-5      3803aa3  make signoff from both flows    n/r         n/r          n/r     n/r              n/r  1.0 and 1.1 PASS with runs 8
                       under locks, 1.2 stopped                                                               and 11's figures; run 17 FAIL
+releases-1   d824df9  make signoff-releases on        n/r         n/r          n/r     n/r              n/r  1.0 and 1.1 PASS with runs 8
+                      chain-5's databases                                                                    and 11's figures
 ===========  =======  ==============================  ==========  ===========  ======  ===============  ===  ==========================
 
 n/r: not reached in that run. The figures of route-4 to route-7 and release-1.0 are sign-off's, at
@@ -83,4 +85,5 @@ chain-4, whose record is run gated-4's. Run gated-5 is release 1.2 placed and ro
 crossing that ``rst_n`` changes by one bit, with the split stage and the trunk stage
 (commit c3a8031) after sign-off runs 17 and 18; its figures are those of sign-off run 19.
 Run chain-5 is the ``make signoff`` whose release 1.2 part was stopped after run 17; its
-record is run gated-5's.
+record is run gated-5's. Run releases-1 signed releases 1.0 and 1.1 off again after
+their crossing reasons changed in wording; its figures equal those of runs 8 and 11.
